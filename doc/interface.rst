@@ -298,10 +298,13 @@ The samples are rebuilt from the residuals r(y, x), modulo 1024:
 ----------------------------------
 
 A tile is read only if its header byte is 1, 2 or 3 and the header beat that
-carried it returned OKAY. Otherwise every sample of the tile is 512, and
-STATUS.HDR_BAD or STATUS.HDR_RESP_ERR is set. If any beat of a tile read
+carried it returned OKAY. Otherwise every sample of the tile is 512. A header
+beat with an error response sets STATUS.HDR_RESP_ERR for its tiles, and their
+header bytes are not looked at, so HDR_BAD is not set for them. A header byte
+of 0 or above 3 in an OKAY beat sets STATUS.HDR_BAD. If any beat of a tile read
 returns a response other than OKAY, every sample of that tile is 512 and
-STATUS.TILE_RESP_ERR is set.
+STATUS.TILE_RESP_ERR is set. Such a tile is not decoded, so it never sets
+STATUS.WIDTH_OVERFLOW.
 
 6. Positions and filters
 ========================
@@ -316,7 +319,7 @@ l = 0 to 7 are computed exactly as ITU-T H.266 clause 8.5.6.3.1 does, with
 signed integers of unlimited width and floor division for every right shift:
 
 * refxSb = (((xSb - Lc) << 4) + mvx) Rx
-* Ax = sign(refxSb) ((|refxSb| + 128) >> 8) + (Lr << 10) + 32
+* Ax = sign(refxSb) ((abs(refxSb) + 128) >> 8) + (Lr << 10) + 32
 * Sx = (Rx + 8) >> 4
 * refx(l) = (Ax + l Sx) >> 6
 * xInt(l) = refx(l) >> 4 and xFrac(l) = refx(l) & 15
@@ -362,9 +365,9 @@ Every block is filtered horizontally and then vertically, also at phase 0,
 which gives the same result as the standard's cases without a filter pass,
 because phase 0 of the regular table is a unit tap of 64.
 
-* h(k, l) = (sum over i of fH(xFrac(l), i) ref(clip row, clip column i)) >> 2,
-  for the eight rows k of output column l
-* v(j, l) = (sum over k of fV(yFrac(j), k) h(k, l)) >> 6
+* h(y, l) = (sum over i of fH(xFrac(l), i) ref(y, clip(xInt(l) - 3 + i))) >> 2,
+  for every reference row y that output column l needs
+* v(j, l) = (sum over k of fV(yFrac(j), k) h(clip(yInt(j) - 3 + k), l)) >> 6
 
 Both shifts truncate (floor). h fits in 16 bits signed. v is the standard's
 predSampleLX and lies between -16,880 and 33,247.

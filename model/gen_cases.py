@@ -1,0 +1,630 @@
+#!/usr/bin/env python3
+################################################################################
+# gen_cases.py : writes the test cases and runs the self-check
+################################################################################
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rfu_model as model
+from rfu_model import Command, Memory, Registers, ref_reg
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# Signs of the regular half-sample taps, which give the extremes of the filter
+TAP_SIGNS = [-1, 1, -1, 1, 1, -1, 1, -1]
+
+
+# ==============================================================================
+# Pictures
+# ==============================================================================
+
+def smooth_picture(width, height, rng, level=200, texture=20, noise=0):
+    """Slow variation of the mean plus a finer texture, all in 0 to 1023."""
+    waves = [(rng.uniform(150, 400), rng.uniform(0, 6.3)) for _ in range(2)]
+    ripples = [(rng.uniform(24, 60), rng.uniform(0, 6.3)) for _ in range(3)]
+    center = rng.randint(400, 620)
+    picture = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            value = center
+            value += level * math.sin(2 * math.pi * x / waves[0][0] + waves[0][1])
+            value += level * math.cos(2 * math.pi * y / waves[1][0] + waves[1][1])
+            value += texture * math.sin(2 * math.pi * x / ripples[0][0] + ripples[0][1])
+            value += texture * math.cos(2 * math.pi * y / ripples[1][0] + ripples[1][1])
+            value += texture * math.sin(2 * math.pi * (x - y) / ripples[2][0] + ripples[2][1])
+            if noise:
+                value += rng.randint(-noise, noise)
+            row.append(model.clip(int(value), 0, 1023))
+        picture.append(row)
+    return picture
+
+
+def mixed_picture(width, height, rng):
+    """Smooth areas, textured areas and noise, so that every tile kind occurs."""
+    picture = smooth_picture(width, height, rng, level=100, texture=5)
+    for y in range(height):
+        for x in range(width):
+            zone = (x // 24 + y // 12) % 4
+            if zone == 1:
+                picture[y][x] = model.clip(picture[y][x] + rng.randint(-6, 6), 0, 1023)
+            elif zone == 2:
+                picture[y][x] = model.clip(picture[y][x] + rng.randint(-40, 40), 0, 1023)
+            elif zone == 3:
+                picture[y][x] = rng.randint(0, 1023)
+    return picture
+
+
+def flat_picture(width, height, value=0):
+    return [[value] * width for _ in range(height)]
+
+
+def tile_samples(picture, tx, ty):
+    """A tile of the picture, replicating the last column and row."""
+    height = len(picture)
+    width = len(picture[0])
+    return [[picture[min(4 * ty + y, height - 1)][min(8 * tx + x, width - 1)] for x in range(8)]
+            for y in range(4)]
+
+
+# ==============================================================================
+# Case builder
+# ==============================================================================
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.registers = Registers()
+        self.memory = Memory()
+        self.writes = []
+        self.commands = []
+        self.tiles = {}
+
+    def write(self, address, data):
+        self.writes.append((address, data & model.MASK32))
+        self.registers.write(address, data)
+
+    def set_cur_win(self, left, top):
+        self.write(model.REG_CUR_WIN, (left & 0xFFFF) | (top & 0xFFFF) << 16)
+
+    def add_reference(self, ref, picture, tile_base, hdr_base, ratio=(16384, 16384), window=(0, 0),
+                      size=None, raw=None, padding=True):
+        """Registers, header bytes and tile slots of one reference picture."""
+        height = len(picture)
+        width = len(picture[0])
+        size = size if size is not None else width | height << 16
+        self.write(ref_reg(ref, model.REF_TILE), tile_base)
+        self.write(ref_reg(ref, model.REF_HDR), hdr_base)
+        self.write(ref_reg(ref, model.REF_SIZE), size)
+        self.write(ref_reg(ref, model.REF_RATIO), ratio[0] | ratio[1] << 16)
+        self.write(ref_reg(ref, model.REF_WIN), (window[0] & 0xFFFF) | (window[1] & 0xFFFF) << 16)
+
+        # Layout follows the stored, range-checked registers
+        snapshot = self.registers.snapshot(ref)
+        across = snapshot.tiles_across
+        rows = (snapshot.height + 3) >> 2
+        headers = bytearray(across * rows)
+        for ty in range(rows):
+            for tx in range(across):
+                samples = tile_samples(picture, tx, ty)
+                index = ty * across + tx
+                header, payload = model.encode_tile(samples, raw=bool(raw and raw(tx, ty)))
+                if padding:
+                    payload = bytearray(payload)
+                    for offset in range(16 * header, 48):
+                        payload[offset] = self.rng.randint(0, 255)
+                headers[index] = header
+                self.memory.write(snapshot.tile_base + 48 * index, payload)
+                self.tiles[ref, tx, ty] = (header, samples)
+
+        # Header region padded to whole beats
+        first = hdr_base & ~0xF
+        last = (hdr_base + len(headers) + 15) & ~0xF
+        self.memory.write(first, bytes(self.rng.randint(0, 255) for _ in range(last - first)))
+        self.memory.write(hdr_base, headers)
+        end = max(snapshot.tile_base + 48 * len(headers), last)
+        assert end <= model.MEMORY_BYTES, (self.name, ref, hex(end))
+        return snapshot
+
+    def header_address(self, ref, tx, ty):
+        snapshot = self.registers.snapshot(ref)
+        return snapshot.hdr_base + ty * snapshot.tiles_across + tx
+
+    def slot_address(self, ref, tx, ty):
+        snapshot = self.registers.snapshot(ref)
+        return snapshot.tile_base + 48 * (ty * snapshot.tiles_across + tx)
+
+    def set_header(self, ref, tx, ty, value):
+        self.memory.write(self.header_address(ref, tx, ty), bytes([value]))
+
+    def command(self, pos_x, pos_y, mv_x, mv_y, ref, hpel=0):
+        tag = len(self.commands) & 31
+        self.commands.append(Command(pos_x, pos_y, mv_x, mv_y, ref, hpel, tag))
+
+    def run(self):
+        self.write(model.REG_CTRL, 1)
+        status = self.registers.status
+        results = []
+        for command in self.commands:
+            result = model.run_command(self.registers, self.memory, command)
+            status |= result.status
+            results.append(result)
+        return results, status
+
+    def save(self):
+        results, status = self.run()
+        folder = os.path.join(CASES_DIR, self.name)
+        os.makedirs(folder, exist_ok=True)
+
+        def save_list(name, entries, digits):
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write("%0*x\n" % (digits, len(entries)))
+                for entry in entries:
+                    handle.write("%0*x\n" % (digits, entry))
+
+        save_list("regs.hex", [address << 32 | data for address, data in self.writes], 11)
+        save_list("cmds.hex", [command.word() for command in self.commands], 18)
+        save_list("expect.hex", [beat for result in results for beat in result.beats], 16)
+        save_list("status.hex", [status], 8)
+        save_list("resp.hex", [code << 30 | index for index, code in sorted(self.memory.responses.items())], 8)
+        save_list("reads.hex", [kind << 40 | arlen << 32 | address
+                                for result in results for kind, arlen, address in result.bursts], 11)
+
+        with open(os.path.join(folder, "mem.hex"), "w") as handle:
+            previous = -2
+            for word in range(len(self.memory.written)):
+                if not self.memory.written[word]:
+                    continue
+                if word != previous + 1:
+                    handle.write("@%05x\n" % word)
+                chunk = self.memory.data[16 * word:16 * word + 16]
+                handle.write(bytes(reversed(chunk)).hex() + "\n")
+                previous = word
+
+        headers = {}
+        for (ref, tx, ty), (header, _) in self.tiles.items():
+            headers[header] = headers.get(header, 0) + 1
+        return {"blocks": len(self.commands), "bursts": sum(len(r.bursts) for r in results),
+                "status": status, "headers": headers}
+
+
+# ==============================================================================
+# Helpers for placing blocks
+# ==============================================================================
+
+def current_size(snapshot):
+    """Current picture size that maps onto the reference at its ratios."""
+    width = (snapshot.width + snapshot.ref_left) * 16384 // snapshot.ratio_x + snapshot.cur_left
+    height = (snapshot.height + snapshot.ref_top) * 16384 // snapshot.ratio_y + snapshot.cur_top
+    return max(width, 8), max(height, 8)
+
+
+def random_block(case, ref, spread=64, outside=0.0, hpel=None, aligned=0.7):
+    rng = case.rng
+    snapshot = case.registers.snapshot(ref)
+    width, height = current_size(snapshot)
+    if rng.random() < aligned:
+        pos_x = 8 * rng.randint(0, max(width // 8 - 1, 0))
+        pos_y = 8 * rng.randint(0, max(height // 8 - 1, 0))
+    else:
+        pos_x = rng.randint(0, width - 1)
+        pos_y = rng.randint(0, height - 1)
+    pos_x = model.clip(pos_x, 0, 8191)
+    pos_y = model.clip(pos_y, 0, 8191)
+    if rng.random() < outside:
+        mv_x = rng.randint(-(1 << 17), (1 << 17) - 1)
+        mv_y = rng.randint(-(1 << 17), (1 << 17) - 1)
+    else:
+        mv_x = rng.randint(-spread * 16, spread * 16)
+        mv_y = rng.randint(-spread * 16, spread * 16)
+    if hpel is None:
+        hpel = rng.randint(0, 1)
+    case.command(pos_x, pos_y, mv_x, mv_y, ref, hpel)
+
+
+# ==============================================================================
+# Cases
+# ==============================================================================
+
+def case_basic():
+    case = Case("basic", 101)
+    picture = mixed_picture(64, 48, case.rng)
+    case.add_reference(0, picture, 0x01000, 0x00200, raw=lambda tx, ty: (tx + ty) % 5 == 0)
+    for pos_x, pos_y, mv_x, mv_y, hpel in [
+            (16, 16, 0, 0, 0), (8, 8, 16, -16, 0), (24, 16, 4, 0, 0), (32, 8, 0, 12, 0),
+            (16, 24, 8, 8, 0), (16, 24, 8, 8, 1), (40, 16, 5, 11, 0), (8, 24, -3, -7, 1),
+            (48, 32, -9, 2, 0), (24, 8, 24, 40, 0)]:
+        case.command(pos_x, pos_y, mv_x, mv_y, 0, hpel)
+    return case
+
+
+def case_random():
+    case = Case("random", 202)
+    case.set_cur_win(8, 4)
+    references = [
+        ((96, 64), (16384, 16384), (8, 4), 0x01000, 0x00100),
+        ((150, 90), (20480, 24576), (4, -2), 0x08000, 0x00400),
+        ((200, 136), (32768, 28673), (-6, 10), 0x20000, 0x00a00),
+        ((72, 100), (12000, 2048), (0, 0), 0x40000, 0x00e00),
+        ((120, 72), (28672, 20481), (-8, -4), 0x50000, 0x00f40),
+    ]
+    for ref, ((width, height), ratio, window, tile_base, hdr_base) in enumerate(references):
+        picture = mixed_picture(width, height, case.rng)
+        case.add_reference(ref, picture, tile_base, hdr_base, ratio, window,
+                           raw=lambda tx, ty: case.rng.random() < 0.1)
+    for _ in range(104):
+        random_block(case, case.rng.randrange(len(references)), outside=0.05)
+    return case
+
+
+def lone_sample_search(case, ref, row, column, x_phase, y_phase):
+    """A block with the lone sample under the given phase in each direction.
+
+    At phase 8 the sample may sit under tap 3 or tap 4, at phase 0 it must sit
+    under tap 3, the unit tap.
+    """
+    snapshot = case.registers.snapshot(ref)
+
+    def search(offset, ratio, ref_offset, target, phase):
+        wanted = (target, target - 1) if phase == 8 else (target,)
+        for block in range(0, 64, 8):
+            for mv in range(0, 64):
+                for integer, frac in model.positions(block, offset, mv, ratio, ref_offset):
+                    if frac == phase and integer in wanted:
+                        return block, mv
+        raise RuntimeError("no position found")
+
+    pos_x, mv_x = search(snapshot.cur_left, snapshot.ratio_x, snapshot.ref_left, column, x_phase)
+    pos_y, mv_y = search(snapshot.cur_top, snapshot.ratio_y, snapshot.ref_top, row, y_phase)
+    return pos_x, pos_y, mv_x, mv_y
+
+
+def case_ratios():
+    case = Case("ratios", 303)
+    case.set_cur_win(8, -6)
+    pairs = [
+        (2048, 2048), (16384, 16384), (20480, 20481), (20481, 20480),
+        (28672, 28673), (28673, 28672), (32768, 32768), (32768, 2048),
+    ]
+    windows = [(0, 0), (8, -6), (3, 5), (-4, 2), (16, 0), (0, -12), (-8, 8), (5, -3)]
+    tile_base = 0x10000
+    hdr_base = 0x00100
+    for ref, (ratio, window) in enumerate(zip(pairs, windows)):
+        width = 48 + 16 * ref
+        height = 40 + 8 * ref
+        picture = smooth_picture(width, height, case.rng, level=180, texture=60, noise=8)
+        case.add_reference(ref, picture, tile_base, hdr_base, ratio, window)
+        tile_base += 48 * ((width + 7) // 8) * ((height + 3) // 4) + 0x100
+        hdr_base += ((width + 7) // 8) * ((height + 3) // 4) + 0x40
+        for _ in range(6):
+            random_block(case, ref, spread=16)
+
+    # Lone bright sample, unscaled and scaled
+    lone = flat_picture(64, 40)
+    lone[13][27] = 1023
+    lone_refs = [
+        (8, (16384, 16384), None), (9, (20480, 16384), (8, 0)), (10, (16384, 20480), (0, 8)),
+        (11, (20481, 16384), (8, 0)), (12, (20480, 20480), (8, 8)),
+    ]
+    for ref, ratio, _ in lone_refs:
+        case.add_reference(ref, lone, tile_base, hdr_base, ratio, (8, -6))
+        tile_base += 48 * 8 * 10 + 0x100
+        hdr_base += 8 * 10 + 0x40
+    for hpel in (0, 1):
+        case.command(24, 8, 8, 0, 8, hpel)
+        case.command(24, 8, 0, 8, 8, hpel)
+        case.command(24, 8, 8, 8, 8, hpel)
+    for ref, _, phases in lone_refs[1:]:
+        pos_x, pos_y, mv_x, mv_y = lone_sample_search(case, ref, 13, 27, *phases)
+        for hpel in (0, 1):
+            case.command(pos_x, pos_y, mv_x, mv_y, ref, hpel)
+    return case
+
+
+def case_edges():
+    case = Case("edges", 404)
+    case.set_cur_win(-3, 5)
+    references = [
+        ((37, 22), (16384, 16384), (0, 0)),
+        ((8, 8), (16384, 16384), (0, 0)),
+        ((45, 30), (32768, 32768), (2, -1)),
+        ((100, 50), (2048, 3000), (0, 0)),
+        ((61, 27), (32768, 32768), (-32768, 32767)),
+        ((29, 43), (24000, 16384), (32767, -32768)),
+    ]
+    tile_base = 0x02000
+    hdr_base = 0x00040
+    for ref, ((width, height), ratio, window) in enumerate(references):
+        picture = mixed_picture(width, height, case.rng)
+        case.add_reference(ref, picture, tile_base, hdr_base, ratio, window)
+        tiles = ((width + 7) // 8) * ((height + 3) // 4)
+        tile_base += 48 * tiles + 0x30
+        hdr_base += tiles + 0x13
+
+    extremes = [-(1 << 17), (1 << 17) - 1]
+    for ref in range(len(references)):
+        snapshot = case.registers.snapshot(ref)
+        width, height = current_size(snapshot)
+        corners = [(0, 0), (max(width - 8, 0), 0), (0, max(height - 8, 0)),
+                   (max(width - 8, 0), max(height - 8, 0)), (max(width - 3, 0), max(height - 5, 0))]
+        for pos_x, pos_y in corners:
+            case.command(min(pos_x, 8191), min(pos_y, 8191), case.rng.randint(-40, 40),
+                         case.rng.randint(-40, 40), ref, case.rng.randint(0, 1))
+        for mv_x in extremes:
+            for mv_y in extremes:
+                case.command(case.rng.randint(0, 8191), case.rng.randint(0, 8191), mv_x, mv_y, ref)
+        case.command(8191, 8191, extremes[1], extremes[1], ref, 1)
+        case.command(0, 0, extremes[0], extremes[0], ref, 1)
+        case.command(0, 8191, -1000, 1000, ref)
+        case.command(8191, 0, 1000, -1000, ref)
+    return case
+
+
+def case_malformed():
+    case = Case("malformed", 505)
+    picture = smooth_picture(64, 48, case.rng, level=120, texture=40, noise=2)
+    case.add_reference(0, picture, 0x04000, 0x00300, raw=lambda tx, ty: tx == 2 and ty == 1)
+
+    # Malformed headers
+    case.set_header(0, 1, 2, 0)
+    case.set_header(0, 5, 3, 4)
+    case.set_header(0, 6, 10, 255)
+
+    # Header beat errors, each beat holding tile rows 4 and 5, or 8 and 9
+    case.memory.responses[case.header_address(0, 0, 4) >> 4] = model.SLVERR
+    case.memory.responses[case.header_address(0, 0, 8) >> 4] = model.DECERR
+    for ty in (4, 5, 8, 9):
+        for tx in range(8):
+            assert case.tiles[0, tx, ty][0] in (1, 2, 3)
+
+    # Tile beat errors, on a raw tile's second beat and on a compressed tile
+    assert case.tiles[0, 2, 1][0] == 3
+    case.memory.responses[(case.slot_address(0, 2, 1) >> 4) + 1] = model.SLVERR
+    case.memory.responses[case.slot_address(0, 5, 1) >> 4] = model.DECERR
+
+    # Width overflow, one unit needing 352 bits and two units needing 300
+    samples = case.tiles[0, 3, 6][1]
+    payload, bits = model.encode_compressed(samples, [10] * 8)
+    assert bits == 352
+    case.memory.write(case.slot_address(0, 3, 6), payload)
+    case.set_header(0, 3, 6, 1)
+    samples = case.tiles[0, 6, 7][1]
+    widths = [8, 8, 8, 9, 8, 8, 8, 10]
+    payload, bits = model.encode_compressed(samples, widths)
+    assert bits == 300
+    case.memory.write(case.slot_address(0, 6, 7), payload)
+    case.set_header(0, 6, 7, 2)
+
+    # Legal but unusual, widths above 10 and a spare second unit
+    flat = [[700] * 8 for _ in range(4)]
+    payload, bits = model.encode_compressed(flat, [15, 0, 0, 12, 0, 0, 0, 0])
+    assert bits == 140
+    case.memory.write(case.slot_address(0, 0, 11), payload[:32])
+    case.set_header(0, 0, 11, 2)
+    payload, bits = model.encode_compressed(flat)
+    assert bits <= 128
+    case.memory.write(case.slot_address(0, 1, 11), payload[:16])
+    case.memory.write(case.slot_address(0, 1, 11) + 16, bytes(case.rng.randint(0, 255) for _ in range(16)))
+    case.set_header(0, 1, 11, 2)
+
+    # Slots and header rows crossing 4 KB boundaries
+    picture = smooth_picture(96, 32, case.rng, level=200, texture=80, noise=30)
+    crossing_tile = lambda tx, ty: (tx, ty) == (4, 1)
+    case.add_reference(1, picture, 0x10000 - 48 * 16 - 16, 0x1FFF8 - 12 * 3, raw=crossing_tile)
+    case.add_reference(2, picture, 0x30000 - 48 * 16 - 32, 0x00800, raw=crossing_tile)
+    assert case.slot_address(1, 4, 1) == 0x0FFF0 and case.slot_address(2, 4, 1) == 0x2FFE0
+    crossing = case.header_address(1, 0, 3)
+    assert crossing >> 12 != (crossing + 11) >> 12
+
+    for pos_x, pos_y in [(8, 8), (8, 4), (40, 12), (40, 4), (16, 16), (48, 28), (24, 24), (48, 24),
+                         (8, 36), (56, 40), (48, 40), (8, 40), (24, 32)]:
+        case.command(pos_x, pos_y, case.rng.randint(-8, 8), case.rng.randint(-8, 8), 0)
+    for pos_x, pos_y in [(0, 0), (8, 0), (16, 8), (40, 8), (32, 4), (80, 8), (88, 24), (0, 24)]:
+        case.command(pos_x, pos_y, case.rng.randint(-8, 8), case.rng.randint(-8, 8), 1)
+    for pos_x, pos_y in [(32, 4), (40, 0)]:
+        case.command(pos_x, pos_y, case.rng.randint(-8, 8), case.rng.randint(-8, 8), 2)
+    return case
+
+
+def case_clamp():
+    case = Case("clamp", 606)
+    specs = [
+        (0, (64, 48), None, 0x00000000),
+        (1, (64, 48), None, 2047 | 2047 << 16),
+        (2, (96, 64), None, 32769 | 32769 << 16),
+        (3, (96, 64), None, 0xFFFFFFFF),
+        (4, (8, 8), 0x00000000, 0x40004000),
+        (5, (8, 8), 0x00010001, 0x40004000),
+        (6, (8, 40), 0x00280001, 0x40004000),
+        (7, (64, 48), None, 0x00004000),
+    ]
+    tile_base = 0x03007
+    hdr_base = 0x00100
+    for ref, size, size_word, ratio_word in specs:
+        picture = smooth_picture(size[0], size[1], case.rng, level=150, texture=50, noise=10)
+        snapshot = case.add_reference(ref, picture, tile_base, hdr_base, (ratio_word & 0xFFFF, ratio_word >> 16),
+                                      size=size_word)
+        assert (snapshot.width, snapshot.height) == size
+        tiles = ((size[0] + 7) // 8) * ((size[1] + 3) // 4)
+        tile_base = (tile_base & ~0xF) + 48 * tiles + 0x107
+        hdr_base += tiles + 0x20
+        for _ in range(4):
+            random_block(case, ref, spread=24)
+    return case
+
+
+def case_checker():
+    case = Case("checker", 707)
+    picture = [[1023 * ((x + y) & 1) for x in range(64)] for y in range(64)]
+
+    # Windows matching the tap signs give the maximum, the opposite the minimum
+    for top, left, same in [(13, 13, True), (37, 37, False), (21, 45, True)]:
+        for k in range(8):
+            for i in range(8):
+                match = TAP_SIGNS[k] == TAP_SIGNS[i]
+                picture[top + k][left + i] = 1023 if match == same else 0
+    raw = lambda tx, ty: (tx + ty) % 2 == 1
+    case.add_reference(0, picture, 0x02000, 0x00100, raw=raw)
+    case.add_reference(1, picture, 0x02000, 0x00100, (32768, 32768), raw=raw)
+    case.add_reference(2, picture, 0x02000, 0x00100, (24576, 24576), raw=raw)
+    for pos_x, pos_y in [(16, 16), (40, 40), (48, 24), (8, 8), (20, 12)]:
+        for hpel in (0, 1):
+            case.command(pos_x, pos_y, 8, 8, 0, hpel)
+    for ref in (1, 2):
+        for _ in range(4):
+            case.command(8 * case.rng.randint(0, 3), 8 * case.rng.randint(0, 3),
+                         case.rng.randint(-32, 32), case.rng.randint(-32, 32), ref)
+    return case
+
+
+def workload_picture(width, height, rng):
+    """Picture whose tiles all compress into one or two units."""
+    return smooth_picture(width, height, rng, level=100, texture=5)
+
+
+def case_workload(name, seed, ratio, size):
+    case = Case(name, seed)
+    picture = workload_picture(size[0], size[1], case.rng)
+    case.add_reference(0, picture, 0x10000, 0x01000, (ratio, ratio), padding=False)
+    headers = [header for (ref, tx, ty), (header, _) in case.tiles.items()]
+    assert set(headers) <= {1, 2}, name
+    for _ in range(48):
+        random_block(case, 0, spread=12, hpel=0, aligned=1.0)
+    return case
+
+
+def all_cases():
+    return [
+        case_basic(), case_random(), case_ratios(), case_edges(), case_malformed(),
+        case_clamp(), case_checker(),
+        case_workload("workload_1to1", 808, 16384, (192, 128)),
+        case_workload("workload_2to1", 909, 32768, (384, 256)),
+    ]
+
+
+# ==============================================================================
+# Self-check
+# ==============================================================================
+
+def self_check():
+    failures = []
+
+    def expect(label, got, want):
+        status = "ok  " if got == want else "FAIL"
+        print("%s %-58s got %s, expected %s" % (status, label, got, want))
+        if got != want:
+            failures.append(label)
+
+    # Every table row sums to 64
+    rows = model.REGULAR + model.DOWN_1P5 + model.DOWN_2 + [model.HALF_SAMPLE]
+    expect("coefficient rows summing to 64", sum(sum(row) == 64 for row in rows), len(rows))
+
+    # Unscaled positions reduce to (x << 4) + mv + (l << 4)
+    rng = random.Random(1)
+    mismatches = 0
+    for _ in range(2000):
+        block = rng.randint(0, 8191)
+        mv = rng.randint(-(1 << 17), (1 << 17) - 1)
+        offset = rng.randint(-64, 64)
+        columns = model.positions(block, offset, mv, 16384, offset)
+        for l, (integer, frac) in enumerate(columns):
+            if 16 * integer + frac != (block << 4) + mv + (l << 4):
+                mismatches += 1
+    expect("unscaled positions off the plain formula", mismatches, 0)
+
+    # Scaled positions worked by hand
+    expect("ratio 2, x 16, mv 0: columns 0 and 1",
+           model.positions(16, 0, 0, 32768, 0)[:2], [(32, 0), (34, 0)])
+    expect("ratio 1.25, x 0, mv -1: column 0", model.positions(0, 0, -1, 20480, 0)[0], (-1, 15))
+    expect("ratio 1.25, x 0, mv 0: phases of columns 0 to 3",
+           [frac for _, frac in model.positions(0, 0, 0, 20480, 0)[:4]], [0, 4, 8, 12])
+
+    # Lone bright sample at half-sample phase (DR-4)
+    window = [[0] * 8 for _ in range(8)]
+    window[3][3] = 1023
+    expect("lone sample, phase (8, 0), regular table", model.filter_window(window, 8, 0), 10230)
+    expect("lone sample, phase (8, 0), half-sample row", model.filter_window(window, 8, 0, hpel=1), 5115)
+    expect("lone sample, phase (8, 0), ratio 20481 ignores the flag",
+           model.filter_window(window, 8, 0, 20481, 16384, hpel=1),
+           model.filter_window(window, 8, 0, 20481, 16384, hpel=0))
+
+    # Checkerboard extremes at MV (8, 8) (DR-12)
+    high = [[1023 * (TAP_SIGNS[k] == TAP_SIGNS[i]) for i in range(8)] for k in range(8)]
+    low = [[1023 * (TAP_SIGNS[k] != TAP_SIGNS[i]) for i in range(8)] for k in range(8)]
+    expect("checkerboard maximum", model.filter_window(high, 8, 8), 33247)
+    expect("checkerboard minimum", model.filter_window(low, 8, 8), -16880)
+
+    # Bounds over every table and phase pair
+    tables = [(16384, 0), (16384, 1), (24576, 0), (32768, 0)]
+    highest = lowest = 0
+    for ratio_x, hpel in tables:
+        for ratio_y, _ in tables:
+            for x_phase in range(16):
+                taps = model.coefficients(ratio_x, x_phase, hpel)
+                h_high = 1023 * sum(t for t in taps if t > 0) >> 2
+                h_low = 1023 * sum(t for t in taps if t < 0) >> 2
+                for y_phase in range(16):
+                    vertical = model.coefficients(ratio_y, y_phase, hpel)
+                    up = sum(t for t in vertical if t > 0)
+                    down = sum(t for t in vertical if t < 0)
+                    highest = max(highest, (up * h_high + down * h_low) >> 6)
+                    lowest = min(lowest, (up * h_low + down * h_high) >> 6)
+    expect("largest v over all tables", highest, 33247)
+    expect("smallest v over all tables", lowest, -16880)
+
+    # Tile codec
+    flat = [[512] * 8 for _ in range(4)]
+    header, payload = model.encode_tile(flat)
+    expect("flat tile at 512: header and first bytes", (header, payload[:5].hex()), (1, "0000000000"))
+    gentle = [[512 + x + y for x in range(8)] for y in range(4)]
+    header, payload = model.encode_tile(gentle)
+    expect("unit ramp from 512: header and first bytes", (header, payload[:6].hex()), (1, "222222225455"))
+    expect("unit ramp from 512: decodes back", model.decode_compressed(payload, header) == (gentle, False), True)
+    ramp = [[(100 + 3 * x + 5 * y) & 1023 for x in range(8)] for y in range(4)]
+    header, payload = model.encode_tile(ramp)
+    expect("ramp 3 across, 5 down, from 100: header and bits",
+           (header, model.compressed_bits(ramp)[0]), (2, 168))
+    expect("ramp 3 across, 5 down, from 100: decodes back",
+           model.decode_compressed(payload, header) == (ramp, False), True)
+    expect("raw tile decodes back", model.decode_raw(model.encode_raw(ramp)) == ramp, True)
+
+    # Split at 4 KB
+    expect("three beats at 0xFF0 split", model.split_bursts(1, 0x0FF0, 3), [(1, 0, 0x0FF0), (1, 1, 0x1000)])
+
+    print("self-check: %d failure(s)" % len(failures))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Tukuche-RFU test case generator")
+    parser.add_argument("--check", action="store_true", help="run the self-check only")
+    parser.add_argument("--perturb", action="store_true",
+                        help="change tap 3 of regular phase 8 from 40 to 41 before the self-check")
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+
+    if arguments.perturb:
+        model.REGULAR[8] = list(model.REGULAR[8])
+        model.REGULAR[8][3] = 41
+    if arguments.check or arguments.perturb:
+        return self_check()
+
+    for case in all_cases():
+        if arguments.cases and case.name not in arguments.cases:
+            continue
+        summary = case.save()
+        print("%-14s %3d blocks %4d bursts status %02x headers %s" % (
+            case.name, summary["blocks"], summary["bursts"], summary["status"],
+            " ".join("%d:%d" % item for item in sorted(summary["headers"].items()))))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
