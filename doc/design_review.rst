@@ -1,0 +1,111 @@
+.. ============================================================================
+.. design_review.rst : review findings against the plan
+.. ============================================================================
+
+=============================
+Tukuche-RFU design review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below was accepted, and the design carries its fix. The last column
+names the testbench run (``+test=NAME``), the model case or the flow run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A synchronous reset never reaches registers behind a closed clock gate, so four core resets lose all four slots.
+     - Every gate's enable is ORed with its domain's reset.
+     - resets (each reset alone in mid-traffic, then full traffic and register read-back)
+   * - DR-2
+     - serious
+     - With cmd_ready high during rst_cfg_n, a command copies base 0, width 0 and ratio 0.
+     - cmd_ready is low while either reset is asserted and while CTRL.ENABLE is clear.
+     - resets (cmd_valid held across rst_cfg_n, a command in the first cycle after it)
+   * - DR-3
+     - serious
+     - Headers of 0 or 4 to 255 read past the slot, read errors are ignored, and overflowing widths decode the next tile's bits.
+     - Tile reads only for headers 1 to 3 that returned OKAY, else 512 and a status flag. Bits past the units read as zero, with a flag.
+     - malformed (headers 0, 4, 255, SLVERR and DECERR on header and tile beats, width overflow)
+   * - DR-4
+     - serious
+     - Without the half-sample filter flag, a lone bright sample gives 10,230 where the standard gives 5,115.
+     - One command bit carries the flag, and rfu_coef holds the alternative half-sample row.
+     - ratios (lone bright sample, flag set and clear, unscaled and scaled)
+   * - DR-5
+     - serious
+     - A header beat waiting for store space blocks tile beats behind it on the in-order channel.
+     - A header read is issued only once store space for all its bytes is reserved.
+     - backpressure (long pred_ready-low stretches, watchdog), workload
+   * - DR-6
+     - serious
+     - Headers fetched after the previous tiles give 64 and 78 cycles per block.
+     - Header reads run one command ahead, the header store holds two commands, six contexts are kept.
+     - workload (cycles_per_block_1to1 at most 36, cycles_per_block_2to1 at most 64)
+   * - DR-7
+     - moderate
+     - A ratio of 65,535 or a size of 0 grows the footprint past a slot.
+     - Ratios are clamped to 2,048 to 32,768 and sizes raised to 8, with status flags.
+     - malformed (clamp case: ratios 0, 2,047, 32,769, 65,535, sizes 0 and 1)
+   * - DR-8
+     - moderate
+     - A reset of one side cuts a transfer that the other side has counted, and the tag reached no output.
+     - Integration notes tie each neighbour to its reset. The tag returns on pred_tag with every beat.
+     - basic and random (tag on every beat), interface description section 9
+   * - DR-9
+     - moderate
+     - With scan_en held at 1 in the flow, shift hold between gated branches is never repaired.
+     - The flow's constraints leave scan_en free; sign-off modes hold it by case analysis.
+     - sign-off timing in mode shift at FF
+   * - DR-10
+     - moderate
+     - Scaling window offsets fixed at zero put a stream with a left offset of 8 off by 8 samples.
+     - Window offsets for the current picture and each reference, as the standard's clause applies them.
+     - ratios and random (non-zero offsets on both pictures)
+   * - DR-11
+     - moderate
+     - At ratio 1.25 the four lanes need four phases, so one lookup a cycle gives three lanes wrong taps.
+     - One coefficient lookup for each horizontal lane.
+     - ratios and random (scaled blocks checked sample by sample)
+   * - DR-12
+     - moderate
+     - The intermediate value reaches 33,247 and wraps in 16-bit two's complement (1023s where the tap signs of row and column agree, at MV (8, 8)).
+     - pred_data carries the value minus 8,192.
+     - checker
+   * - DR-13
+     - moderate
+     - A registered ready input takes a beat twice or loses one when ready toggles.
+     - A ready input drives its output register's hold directly, with a two-entry skid buffer behind it.
+     - backpressure (random ready patterns on every valid/ready port)
+   * - DR-14
+     - moderate
+     - One row read a cycle with four lanes filters only columns 0 to 3.
+     - Each row is held for ceil(8 / FILTER_LANES) cycles with the column group in the sideband.
+     - every run at four lanes; the basic case at two and six lanes (make lanes)
+   * - DR-15
+     - moderate
+     - Ungated macros draw about 5.7 mW each on their clock pins.
+     - rclk and wclk are gated by the enables; straps are sized from measured macro power plus 2 mW.
+     - sign-off power and IR drop
+   * - DR-16
+     - moderate
+     - A core event between clk_cfg edges is never sampled, and a clk_cfg strobe acts twice.
+     - Events are held until a clk_cfg edge takes them. No clk_cfg strobe crosses to clk_core.
+     - cfgphase (both alignments of an error event and of a control write)
+   * - DR-17
+     - moderate
+     - The unit table left no room for implementation cells, and the channels neared 58% density.
+     - Implementation cells are estimated beside the unit table, the write data is registered one stage back from the macro pins, and the placed total is reconciled through FILTER_LANES.
+     - first synthesis and placement (section 7 of the specification)
