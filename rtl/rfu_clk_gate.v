@@ -1,0 +1,22 @@
+//==============================================================================
+// rfu_clk_gate.v : integrated clock gate wrapper
+//==============================================================================
+`default_nettype none
+
+module rfu_clk_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gated_clk
+);
+
+    ICGx2_ASAP7_75t_L u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (scan_en),
+        .GCLK (gated_clk)
+    );
+
+endmodule
+
+`default_nettype wire
