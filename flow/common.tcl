@@ -1,0 +1,265 @@
+#==============================================================================
+# common.tcl : steps common to the flow's stages
+#==============================================================================
+
+source flow/settings.tcl
+
+set_thread_count $threads
+
+set stage_in  [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : ""}]
+set stage_out $::env(STAGE_OUT)
+file mkdir $stage_out/reports
+
+#==============================================================================
+# Libraries
+#==============================================================================
+
+proc read_libraries {} {
+    define_corners {*}$::corners
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
+
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+}
+
+#==============================================================================
+# Constraints
+#==============================================================================
+
+# The flow's constraints are read with queries that fail on an empty match,
+# so that a constraint naming nothing stops the stage.
+proc read_constraints {} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "constraint names nothing: QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc constraints/tukuche_rfu_flow.sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} { error $message }
+
+    source $::rc_script
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_dont_use $::dont_use_common
+}
+
+# Every endpoint constrained, every register clocked, every port timed. Until
+# the chains are stitched, the open scan inputs (SI) are let pass.
+proc check_constraints {{open_pins {}}} {
+    set report $::stage_out/reports/check_setup.rpt
+
+    # Timing is brought up to date first, so that library warnings go to the
+    # log and the report holds only what the check finds.
+    worst_slack -max
+    check_setup -verbose > $report
+
+    set findings {}
+    set items {}
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {![string is space [string index $line 0]]} {
+            set heading $line
+            dict set items $heading {}
+        } else {
+            dict lappend items $heading [string trim $line]
+        }
+    }
+    close $channel
+    dict for {heading pins} $items {
+        if {![llength $pins]} { lappend findings $heading }
+        foreach pin $pins {
+            set allowed 0
+            foreach pattern $open_pins {
+                if {[string match $pattern $pin]} { set allowed 1 }
+            }
+            if {!$allowed} { lappend findings "$heading $pin" }
+        }
+    }
+    if {[llength $findings]} {
+        puts [join [lrange $findings 0 19] "\n"]
+        error "check_setup found [llength $findings] unconstrained or unclocked points, see $report"
+    }
+}
+
+#==============================================================================
+# Design
+#==============================================================================
+
+proc open_stage {} {
+    read_libraries
+    read_db $::stage_in/$::design.odb
+    read_constraints
+}
+
+proc save_stage {} {
+    write_db      $::stage_out/$::design.odb
+    write_def     $::stage_out/$::design.def
+    write_verilog $::stage_out/$::design.v
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+# Every supply pin of every instance on its net
+proc check_supplies {} {
+    connect_supplies
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are unconnected, first [lindex $open 0]"
+    }
+}
+
+#==============================================================================
+# Reports
+#==============================================================================
+
+# Unit of an instance: the first level of its flattened name
+proc unit_of {name} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^([A-Za-z0-9_]+)[./]} $name -> unit]} { return $unit }
+    return top
+}
+
+# Registers and macros carry their unit in their names, logic does not. Logic
+# joins the unit of the registers that it feeds, else of those that feed it.
+# Clock and scan pins are not followed, so their trees stay with the top.
+proc units_by_cone {block} {
+    set unit {}
+    set queue {}
+    foreach inst [$block getInsts] {
+        set name_unit [unit_of [$inst getName]]
+        if {$name_unit ne "top"} {
+            dict set unit [$inst getId] $name_unit
+            lappend queue $inst
+        }
+    }
+    foreach direction {INPUT OUTPUT} {
+        while {[llength $queue]} {
+            set next {}
+            foreach inst $queue {
+                set own [dict get $unit [$inst getId]]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getIoType] ne $direction || [$iterm getSigType] ne "SIGNAL"} continue
+                    if {[[$iterm getMTerm] getName] in {CLK SE SI rclk wclk}} continue
+                    set net [$iterm getNet]
+                    if {$net eq "NULL"} continue
+                    foreach other [$net getITerms] {
+                        if {[$other getIoType] eq $direction} continue
+                        set neighbour [$other getInst]
+                        if {[dict exists $unit [$neighbour getId]]} continue
+                        dict set unit [$neighbour getId] $own
+                        lappend next $neighbour
+                    }
+                }
+            }
+            set queue $next
+        }
+        set queue {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $unit [$inst getId]]} { lappend queue $inst }
+        }
+    }
+    return $unit
+}
+
+proc report_stage {stage} {
+    set reports $::stage_out/reports
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+
+    # Cells by unit and threshold
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    set taps 0
+    array set by_unit {}
+    array set by_vt {L 0 R 0 SL 0}
+    set units [units_by_cone $block]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            incr taps
+            set cell_area [expr {$cell_area + $area}]
+            continue
+        }
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        set unit top
+        if {[dict exists $units [$inst getId]]} { set unit [dict get $units [$inst getId]] }
+        if {![info exists by_unit($unit)]} { set by_unit($unit) {0 0.0} }
+        lassign $by_unit($unit) count unit_area
+        set by_unit($unit) [list [incr count] [expr {$unit_area + $area}]]
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} { incr by_vt($vt) }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set die [$block getDieArea]
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set slvt_share [expr {$cells ? 100.0 * $by_vt(SL) / $cells : 0.0}]
+
+    set channel [open $reports/cells_by_unit.rpt w]
+    puts $channel [format "%-14s %8s %12s" unit cells area_um2]
+    foreach unit [lsort [array names by_unit]] {
+        lassign $by_unit($unit) count unit_area
+        puts $channel [format "%-14s %8d %12.1f" $unit $count $unit_area]
+    }
+    puts $channel [format "%-14s %8d %12.1f" total $cells $cell_area]
+    close $channel
+
+    # Timing at every corner
+    set setup_wns [worst_slack -max]
+    set setup_tns [total_negative_slack -max]
+    set hold_wns  [worst_slack -min]
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
+    report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_paths.rpt
+    report_design_area > $reports/design_area.rpt
+    report_cell_usage -verbose > $reports/cell_usage.rpt
+
+    set channel [open $reports/summary.rpt w]
+    puts $channel [format "%-20s %s" stage $stage]
+    puts $channel [format "%-20s %.3f x %.3f" die_um [expr {double([$die dx]) / $dbu}] \
+        [expr {double([$die dy]) / $dbu}]]
+    puts $channel [format "%-20s %.3f x %.3f" core_um [expr {double([$core dx]) / $dbu}] \
+        [expr {double([$core dy]) / $dbu}]]
+    puts $channel [format "%-20s %d" cells $cells]
+    puts $channel [format "%-20s %d" taps $taps]
+    puts $channel [format "%-20s %.1f" cell_area_um2 $cell_area]
+    puts $channel [format "%-20s %.1f" macro_area_um2 $macro_area]
+    puts $channel [format "%-20s %.2f" utilization_pct $utilization]
+    puts $channel [format "%-20s %d %d %d" cells_lvt_rvt_slvt $by_vt(L) $by_vt(R) $by_vt(SL)]
+    puts $channel [format "%-20s %.2f" slvt_share_pct $slvt_share]
+    puts $channel [format "%-20s %.1f" setup_wns_ps $setup_wns]
+    puts $channel [format "%-20s %.1f" setup_tns_ps $setup_tns]
+    puts $channel [format "%-20s %.1f" hold_wns_ps $hold_wns]
+    close $channel
+    puts [read [set channel [open $reports/summary.rpt]]]
+    close $channel
+}

@@ -1,0 +1,22 @@
+#==============================================================================
+# global_place.tcl : first global placement, timing driven
+#==============================================================================
+
+source flow/common.tcl
+
+open_stage
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+
+#==============================================================================
+# Checks and results
+#==============================================================================
+
+check_supplies
+check_constraints {*/SI}
+report_stage place
+save_stage

@@ -1,0 +1,178 @@
+#==============================================================================
+# settings.tcl : flow settings by stage
+#==============================================================================
+
+#==============================================================================
+# Design and kit
+#==============================================================================
+
+set design          tukuche_rfu
+set threads         4
+set platform        $::env(FLOW_HOME)/platforms/asap7
+set lib_dir         $platform/lib/NLDM
+
+set tech_lef        $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                          $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                          $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master    fakeregfile_64x64
+set macro_lefs      [list $platform/lef/$macro_master.lef]
+set macro_lib       $lib_dir/$macro_master.lib
+set tracks_script   $platform/openRoad/make_tracks.tcl
+set rc_script       $platform/setRC.tcl
+
+# Liberty by corner. LVT comes first: it sets the units and holds the flops
+# and clock buffers. The macro has a typical view only, read at both corners.
+set slow_libs {}
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach {corner files} [list SS slow_libs FF fast_libs] {
+        lappend $files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+                       $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                       $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                       $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+                       $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+}
+lappend slow_libs $macro_lib
+lappend fast_libs $macro_lib
+
+#==============================================================================
+# Synthesis
+#==============================================================================
+
+# Cells that no step may choose. The fractional sizes crowd the M1 and M2
+# pins. DFFHQx4, the asynchronous and the negative-edge flops have no
+# scan twin with QN, and latches have no place in the design.
+set dont_use_common {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+    DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+    SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
+}
+
+# Synthesis maps no scan flops and infers no clock gates; both are
+# instantiated or inserted by the flow.
+set dont_use_synth  [concat $dont_use_common {SDF* ICG*}]
+
+# Late derate for synthesis, 5% over that of layout.
+set synth_late_derate 1.10
+
+# Tie cells, one for each constant output port
+set tie_high        {TIEHIx1_ASAP7_75t_L H}
+set tie_low         {TIELOx1_ASAP7_75t_L L}
+
+#==============================================================================
+# Floorplan
+#==============================================================================
+
+set site            asap7sc7p5t
+set row_height      0.270
+set site_width      0.054
+
+# Outline: width over height 3:2 with the long side north, and the core sized
+# for this utilization by the scanned cell area plus the macros. A fixed die
+# {width height} in um, once frozen, replaces the derivation.
+set utilization     0.46
+set aspect          1.5
+set die_fixed       {}
+
+# Die edge to core, in both directions. 2.16 um is a whole number of rows,
+# sites and M4 pitches, so the rows and the M2 tracks stay in step and the
+# pins of a macro on the core's south edge lie on M4 tracks.
+set core_margin     2.160
+
+# Macro band along the south edge: five facing pairs, even macro mirrored
+# (MY) on the west, odd macro upright (R0) on the east, pins facing the
+# channel between them.
+set macro_channel   12.0
+set macro_pair_gap  2.16
+set macro_halo      1.08
+
+# Scan flops and their masters, by synthesized master
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# Pins: north on M5, west on M4, none south or east
+set pin_layer_north M5
+set pin_layer_west  M4
+set pin_corner_gap  4.0
+set pin_group_gap   2.0
+set m5_track        {0.012 0.048}
+set m4_track        {0.012 0.048}
+
+# North edge, west to east: AXI4 read address and read data, then the
+# command link, then the prediction samples, each bus bits ascending
+set pins_north {
+    m_axi_arvalid m_axi_arready m_axi_araddr m_axi_arlen m_axi_arsize
+    m_axi_arburst m_axi_arcache m_axi_arprot
+    m_axi_rvalid m_axi_rready m_axi_rdata m_axi_rresp m_axi_rlast
+    cmd_valid cmd_ready cmd_data
+    pred_valid pred_ready pred_data pred_last pred_tag
+}
+set pin_groups_north {m_axi_ar m_axi_r cmd_ pred_}
+
+# West edge, north to south: AXI4-Lite, clocks, resets, scan
+set pins_west {
+    s_axil_awvalid s_axil_awready s_axil_awaddr
+    s_axil_wvalid s_axil_wready s_axil_wdata s_axil_wstrb
+    s_axil_bvalid s_axil_bready s_axil_bresp
+    s_axil_arvalid s_axil_arready s_axil_araddr
+    s_axil_rvalid s_axil_rready s_axil_rdata s_axil_rresp
+    clk_core clk_cfg rst_core_n rst_cfg_n
+    scan_en scan_in scan_out
+}
+set pin_groups_west {s_axil_ clk_ rst_ scan_}
+
+# Taps. The checker allows 30 um from a cell to a tap along each well.
+set tap_cell        TAPCELL_ASAP7_75t_L
+set tap_distance    25
+
+#==============================================================================
+# Power grid
+#==============================================================================
+
+set supply_pin_layer M9
+set rail_width      0.018
+set m5_strap        {width 0.120 spacing 0.072 pitch 10.8 offset 2.7}
+set m5_macro_strap  {width 0.504 spacing 0.096 pitch 4.18 offset 0.96}
+set m8_strap        {width 1.600 spacing 1.000 pitch 10.8 offset 2.7}
+set m9_strap        {width 1.600 spacing 1.000 pitch 21.6 offset 5.4}
+
+# Cut pitches that keep the stacked vias within the spacing rules of
+# V5 to V7 and of V8
+set cut_pitch_m5_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+#==============================================================================
+# Scan
+#==============================================================================
+
+set scan_chains     8
+set scan_cfg_chain  7
+set scan_cfg_clock  clk_cfg
+# First stages of synchronizers, which no chain may end on. Stitching also
+# treats a register loaded straight from a port or from the other clock as one.
+set sync_first_stage {*sync*stage_reg[0]* *sync*meta*}
+
+#==============================================================================
+# Placement
+#==============================================================================
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set place_density   0.62
+set clock_wire_layer M5
+
+#==============================================================================
+# Timing repair
+#==============================================================================
+
+set corners         {slow fast}
+set setup_margin    0
+
+# Hold is repaired behind the clock tree, at both corners.
+set hold_margin     6
