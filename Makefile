@@ -132,6 +132,8 @@ ci:
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/stitch/$(DESIGN).def
 
+include scripts/checks.mk
+
 clean-flow:
 	rm -rf $(BUILD)
 

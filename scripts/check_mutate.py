@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+#==============================================================================
+# check_mutate.py : faulty copies of netlists and RTL for checks
+#==============================================================================
+
+# Each fault is one that its check exists to catch. The copies go to the
+# build folder and are made anew on every run.
+
+import os
+import re
+import sys
+
+
+class MutateError(Exception):
+    pass
+
+
+def read(path):
+    try:
+        with open(path) as channel:
+            return channel.read()
+    except OSError as error:
+        raise MutateError(f"cannot read {path}: {error.strerror}")
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w") as channel:
+        channel.write(text)
+
+
+# New wires go behind the module header, before any use
+def declare(text, wire):
+    header = re.search(r"\bmodule\s+\S+\s*\(.*?\)\s*;", text, re.S)
+    if header is None:
+        raise MutateError("no module header")
+    return text[:header.end()] + f"\n wire {wire};" + text[header.end():]
+
+
+# Rewires one pin of an instance to a new net and returns the old net
+def rewire(text, instance, pin, new_net):
+    start = re.search(re.escape("\\" + instance) + r"\s*\(", text)
+    if start is None:
+        raise MutateError(f"no instance {instance}")
+    end = text.index(";", start.end())
+    body = text[start.end():end]
+    connection = re.search(r"\." + pin + r"\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body)
+    if connection is None:
+        raise MutateError(f"instance {instance} has no pin {pin}")
+    old_net = connection.group(1).strip()
+    body = body[:connection.start()] + f".{pin}({new_net})" + body[connection.end():]
+    return text[:start.end()] + body + text[end:], old_net
+
+
+def add_cell(text, line):
+    end = text.rindex("endmodule")
+    return text[:end] + f" {line}\n" + text[end:]
+
+
+#==============================================================================
+# Faults
+#==============================================================================
+
+# Every standard cell turned SLVT
+def slvt(netlist, output):
+    text, count = re.subn(r"_ASAP7_75t_(L|R)(?=\s)", "_ASAP7_75t_SL", read(netlist))
+    if not count:
+        raise MutateError("no LVT or RVT cells to change")
+    write(output, text)
+    print(f"{count} cells made SLVT")
+
+
+# A fourth stage: one more flop in front of a tap window register
+def depth(netlist, output):
+    text = read(netlist)
+    instance = re.search(r"\\(u_align\.tap_data\[0\]\S*)", text)
+    if instance is None:
+        raise MutateError("no tap window register u_align.tap_data[0]")
+    text, net = rewire(text, instance.group(1), "D", "late_tap_data")
+    text = declare(text, "late_tap_data")
+    text = add_cell(text, f"DFFHQNx1_ASAP7_75t_L late_tap_stage (.CLK(clk_core), .D({net}), .QN(late_tap_data));")
+    write(output, text)
+    print(f"flop added in front of {instance.group(1)}")
+
+
+# An inverter between two flops of chain 0, which its record does not show
+def scan(netlist, record, output):
+    flops = []
+    for line in read(record).splitlines():
+        if line.startswith("chain") and flops:
+            break
+        if line.startswith((" ", "\t")):
+            flops.append(line.strip().replace("\\", ""))
+    if len(flops) < 10:
+        raise MutateError(f"chain 0 of {record} is too short")
+    text, net = rewire(read(netlist), flops[9], "SI", "scan_inverted")
+    text = declare(text, "scan_inverted")
+    text = add_cell(text, f"INVx1_ASAP7_75t_L scan_inverter (.A({net}), .Y(scan_inverted));")
+    write(output, text)
+    print(f"inverter added in front of {flops[9]}")
+
+
+# The configuration registers without their reset
+def reset(file_list, folder):
+    target = "rfu_cfg_regs.v"
+    lines = []
+    changed = 0
+    for line in read(file_list).splitlines():
+        path = line.strip()
+        if os.path.basename(path) == target:
+            text, changed = re.subn(r"if \(!rst_cfg_n\) begin", "if (1'b0) begin", read(path))
+            path = os.path.join(folder, target)
+            write(path, text)
+        lines.append(path)
+    if not changed:
+        raise MutateError(f"no reset of rst_cfg_n found in {target}")
+    write(os.path.join(folder, "files.f"), "\n".join(lines) + "\n")
+    print(f"{changed} resets taken out of {target}")
+
+
+def main(arguments):
+    faults = {"slvt": (slvt, 2), "depth": (depth, 2), "scan": (scan, 3), "reset": (reset, 2)}
+    if not arguments or arguments[0] not in faults or len(arguments) - 1 != faults[arguments[0]][1]:
+        raise MutateError("usage: check_mutate.py slvt|depth NETLIST OUTPUT, scan NETLIST RECORD OUTPUT, "
+                          "reset FILE_LIST FOLDER")
+    function, _ = faults[arguments[0]]
+    function(*arguments[1:])
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main(sys.argv[1:]))
+    except MutateError as error:
+        print(f"error: {error}")
+        sys.exit(1)

@@ -1,0 +1,155 @@
+#==============================================================================
+# checks.mk : the project's own checks and their faulty-input runs
+#==============================================================================
+
+CHECKS        := build/checks
+CHECK_LOGS    ?= $(CHECKS)/logs
+CHECK_FAULTY  := $(CHECKS)/faulty
+KIT           := $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR   := $(KIT)/lib/NLDM
+CELL_MODELS   := $(CHECKS)/sim/cells.v
+MACRO_MODEL   := tb/models/fakeregfile_64x64.v
+TOP_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
+
+# Inputs: the latest layout and its netlist, or the synthesized netlist
+# before there is a layout
+LAYOUT_STAGES  := stitch detail cts groute route final
+CHECK_LAYOUT   ?= $(lastword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage)/$(DESIGN).def)))
+LAYOUT_NETLIST := $(CHECKS)/netlist/$(DESIGN).v
+CHECK_NETLIST  ?= $(if $(CHECK_LAYOUT),$(LAYOUT_NETLIST),$(BUILD)/synth/$(DESIGN).v)
+RESET_NETLIST  ?= $(CHECK_NETLIST)
+SCAN_NETLIST   ?= $(LAYOUT_NETLIST)
+CHAIN_RECORD   ?= $(BUILD)/stitch/reports/scan_chains.txt
+GROUTE_DB      ?= $(BUILD)/groute/$(DESIGN).odb
+ROUTED_DEF     ?= $(BUILD)/route/$(DESIGN).def
+RESET_FILES    ?= $(FILE_LIST)
+
+# The router leaves its congestion data in the database alone, so the
+# overflow check runs in the tool that wrote it.
+GROUTE_CHECK ?= $(PNR)
+
+# $(call check_run,name,limit,seconds) 'COMMAND', a single shell line
+check_run = python3 scripts/check_run.py --log $(CHECK_LOGS)/$(1).log --seconds $(3) $(1) $(2) --
+
+CHECK_TARGETS := check-slvt check-read-depth check-overflow check-read-bus check-reset-x check-scan-shift
+
+.PHONY: checks $(CHECK_TARGETS) check-reset-x-rtl check-reset-x-netlist checks-faulty
+
+#==============================================================================
+# All checks
+#==============================================================================
+
+# Every check runs, and the target fails if any of them fails
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	    $(MAKE) -f $(TOP_MAKEFILE) -k --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
+
+$(CHECK_LOGS):
+	@mkdir -p $@
+
+# A netlist that cannot be written is left missing, so that the checks on
+# it fail rather than read an old one.
+$(LAYOUT_NETLIST): $(CHECK_LAYOUT) scripts/check_layout_netlist.tcl scripts/check_database.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	-CHECK_DB=$(CHECK_LAYOUT) CHECK_OUT=$@ $(OPENROAD) scripts/check_layout_netlist.tcl > $(@D)/netlist.log 2>&1
+
+#==============================================================================
+# Netlist checks
+#==============================================================================
+
+check-slvt: $(filter $(LAYOUT_NETLIST),$(CHECK_NETLIST)) | $(CHECK_LOGS)
+	@$(call check_run,slvt_share_pct,28.00,600) 'python3 scripts/check_slvt_share.py $(CHECK_NETLIST)'
+
+check-read-depth: $(filter $(LAYOUT_NETLIST),$(CHECK_NETLIST)) | $(CHECK_LOGS)
+	@$(call check_run,window_read_depth,3,900) \
+	    'python3 scripts/check_read_depth.py $(CHECK_NETLIST) $(LIBERTY_DIR)'
+
+#==============================================================================
+# Layout checks
+#==============================================================================
+
+check-overflow: | $(CHECK_LOGS)
+	@$(call check_run,route_overflow,0,1800) \
+	    'CHECK_DB=$(GROUTE_DB) $(GROUTE_CHECK) scripts/check_overflow.tcl'
+
+check-read-bus: | $(CHECK_LOGS)
+	@$(call check_run,read_bus_length_ratio,1.30,1800) \
+	    'CHECK_DB=$(ROUTED_DEF) $(OPENROAD) scripts/check_read_bus.tcl'
+
+#==============================================================================
+# Simulations
+#==============================================================================
+
+# The simulator's command comes from SIM_RUN and SIM_GATE in the tools'
+# make include. Where they are missing the command is empty, and the check
+# fails. Preparation steps run first in the same shell line, so that their
+# failure also fails the check.
+make_models  = python3 scripts/check_cell_models.py $(KIT)/verilog/stdcell $(CELL_MODELS) &&
+make_chains  = python3 scripts/check_scan_chains.py $(CHAIN_RECORD) $(SCAN_NETLIST) $(CHECKS)/sim/chains.txt &&
+sim_command  = $(if $(SIM_RUN),$(2) $(call SIM_RUN,$(1),$(3),$(4)))
+
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl: | $(CHECK_LOGS)
+	@mkdir -p $(CHECKS)/sim
+	@printf '%s\n' "-f $(RESET_FILES)" $(wildcard tb/models/*.v) tb/reset_x_tb.sv > $(CHECKS)/sim/reset_rtl.f
+	@$(call check_run,reset_x_rtl,0,1800) \
+	    '$(call sim_command,reset_x_tb,,$(CHECKS)/sim/reset_rtl.f,+check=reset_x_rtl)'
+
+check-reset-x-netlist: $(filter $(LAYOUT_NETLIST),$(RESET_NETLIST)) | $(CHECK_LOGS)
+	@mkdir -p $(CHECKS)/sim
+	@printf '%s\n' $(CELL_MODELS) $(RESET_NETLIST) $(MACRO_MODEL) tb/reset_x_tb.sv > $(CHECKS)/sim/reset_netlist.f
+	@$(call check_run,reset_x_netlist,0,1800) \
+	    '$(call sim_command,reset_x_tb,$(make_models),$(CHECKS)/sim/reset_netlist.f,$(SIM_GATE) +check=reset_x_netlist)'
+
+check-scan-shift: $(filter $(LAYOUT_NETLIST),$(SCAN_NETLIST)) | $(CHECK_LOGS)
+	@mkdir -p $(CHECKS)/sim
+	@printf '%s\n' $(CELL_MODELS) $(SCAN_NETLIST) $(MACRO_MODEL) tb/scan_shift_tb.sv > $(CHECKS)/sim/scan.f
+	@$(call check_run,scan_shift,0,1800) \
+	    '$(call sim_command,scan_shift_tb,$(make_models) $(make_chains),$(CHECKS)/sim/scan.f,$(SIM_GATE) +chains=$(CHECKS)/sim/chains.txt)'
+
+#==============================================================================
+# Faulty inputs
+#==============================================================================
+
+# Each check runs on a copy with a fault that it exists to catch, and must
+# fail there with a measured figure. A check that fails only because it
+# cannot run does not count.
+define expect_failure
+	@echo "== $(1) on a faulty copy"
+	@if $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(2) CHECK_LOGS=$(CHECK_FAULTY)/logs > $(CHECK_FAULTY)/$(1).out 2>&1; then \
+	    cat $(CHECK_FAULTY)/$(1).out; echo "$(1) passed a faulty input"; exit 1; fi
+	@grep -v '^make' $(CHECK_FAULTY)/$(1).out
+	@grep -Eq '^CHECK $(1) [0-9.]+ [0-9.]+ FAIL$$' $(CHECK_FAULTY)/$(1).out || \
+	    { echo "$(1) failed without measuring the fault"; exit 1; }
+endef
+
+checks-faulty: $(filter $(LAYOUT_NETLIST),$(CHECK_NETLIST) $(SCAN_NETLIST))
+	@rm -rf $(CHECK_FAULTY)
+	@mkdir -p $(CHECK_FAULTY)/logs
+
+	python3 scripts/check_mutate.py slvt $(CHECK_NETLIST) $(CHECK_FAULTY)/slvt.v
+	$(call expect_failure,slvt_share_pct,check-slvt CHECK_NETLIST=$(CHECK_FAULTY)/slvt.v)
+
+	python3 scripts/check_mutate.py depth $(CHECK_NETLIST) $(CHECK_FAULTY)/depth.v
+	$(call expect_failure,window_read_depth,check-read-depth CHECK_NETLIST=$(CHECK_FAULTY)/depth.v)
+
+	CHECK_MUTATION=overflow CHECK_DB=$(GROUTE_DB) CHECK_OUT=$(CHECK_FAULTY)/overflow.odb \
+	    $(GROUTE_CHECK) scripts/check_mutate.tcl > $(CHECK_FAULTY)/overflow.log 2>&1
+	$(call expect_failure,route_overflow,check-overflow GROUTE_DB=$(CHECK_FAULTY)/overflow.odb)
+
+	CHECK_MUTATION=detour CHECK_DB=$(ROUTED_DEF) CHECK_OUT=$(CHECK_FAULTY)/detour.def \
+	    $(OPENROAD) scripts/check_mutate.tcl > $(CHECK_FAULTY)/detour.log 2>&1
+	$(call expect_failure,read_bus_length_ratio,check-read-bus ROUTED_DEF=$(CHECK_FAULTY)/detour.def)
+
+	python3 scripts/check_mutate.py reset $(RESET_FILES) $(CHECK_FAULTY)/rtl
+	$(call expect_failure,reset_x_rtl,check-reset-x-rtl RESET_FILES=$(CHECK_FAULTY)/rtl/files.f)
+
+	python3 scripts/check_mutate.py scan $(SCAN_NETLIST) $(CHAIN_RECORD) $(CHECK_FAULTY)/scan.v
+	$(call expect_failure,scan_shift,check-scan-shift SCAN_NETLIST=$(CHECK_FAULTY)/scan.v)
+
+	@echo "every check failed on its faulty input"
