@@ -38,6 +38,10 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
+# The size study overrides the lane count through the environment.
+if {[info exists ::env(FILTER_LANES)]} {
+    read_rtl -parameter FILTER_LANES=$::env(FILTER_LANES)
+}
 read_rtl -top $design {*}$sources
 
 # Registers keep their names and stay, also when constant or equal to

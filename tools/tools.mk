@@ -63,4 +63,4 @@ SIM_RUN = $(SIM_TOOL) sim -f $(2) --top $(1) $(3)
 SIM_GATE := -nospecify
 
 # Testbench runs in the four-state simulator
-SIM_POPPY = $(SIM_TOOL) sim
+SIM_FOUR_STATE = $(SIM_TOOL) sim
