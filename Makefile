@@ -29,6 +29,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/tukuche_rfu_func.sd
 all: detail
 
 include tools/tools.mk
+include tb/bench.mk
 
 #==============================================================================
 # Content stamps
