@@ -1,0 +1,314 @@
+.. ============================================================================
+.. spec.rst : block specification with floorplan and clocking
+.. ============================================================================
+
+==========================
+Tukuche-RFU specification
+==========================
+
+1. Design
+=========
+
+Tukuche-RFU is the luma reference fetch and resampling unit of one
+inter-prediction pipe of a VVC decoder. A display SoC decoder carries four of
+them to reach 8K at 60 frames per second. The block takes one command for each
+8x8 luma block, reads the reference tiles that the block needs over a 128-bit
+AXI4 read master, decodes them into a window buffer of ten 64x64 two-port
+macros, and resamples them with an 8-tap horizontal filter followed by an
+8-tap vertical filter into sixteen beats of four 16-bit prediction samples.
+Positions, reference picture resampling and coefficients follow ITU-T H.266,
+clauses 8.5.6.3.1 and 8.5.6.3.2. The ports, registers and the arithmetic are
+given in the interface description, which is part of this specification.
+
+The block is flat on ASAP7 and is signed off at 1.06 GHz (943 ps) at the SS
+corner (0.63 V, 100 C). It holds about 50,000 placed standard cells and ten
+fakeregfile_64x64 macros.
+
+2. Data flow
+============
+
+A command is accepted by the command interface, which copies the referenced
+configuration into one of six command contexts. The address generator computes
+the reference positions of the block's eight columns and eight rows, clips the
+8-tap footprint to the picture and turns it into a set of 8x4 tiles, at most
+four across and seven high. It first reads the tiles' header bytes and then
+the tiles themselves through the read master. The tile decoder writes two
+decoded tile rows per cycle into one of four footprint slots of the window
+buffer. When a slot is complete, the read scheduler reads its rows in order,
+the alignment network cuts one 8-sample tap window for each filter lane, and
+the horizontal filter produces one row of eight intermediate samples per
+ceil(8 / FILTER_LANES) cycles. The vertical buffer keeps the rows that the
+vertical filter still needs, and the vertical filter and the output stage send
+one beat of four samples per cycle.
+
+The units are listed below with their functions.
+
+==============  ==============================================================
+Unit            Function
+==============  ==============================================================
+rfu_cfg_regs    AXI4-Lite slave, configuration and status registers (clk_cfg)
+rfu_cmd_if      Command acceptance and six command contexts
+rfu_addr_gen    Positions, footprint, header store, header and tile requests
+rfu_axi_rd      AR issue, 4 KB split, return buffer, routing of beats
+rfu_tile_dec    Tile decoding, two tile rows per cycle
+rfu_win_buf     Ten macros in two banks, write masks, read register, slot states
+rfu_rd_sched    Row order, lane positions and phases, sideband delay line
+rfu_align       Tap windows with edge replication
+rfu_coef        Coefficient tables of the standard
+rfu_hfilt       Horizontal 8-tap filter, shift 2
+rfu_vbuf        Rows waiting for the vertical filter
+rfu_vfilt       Vertical 8-tap filter, shift 6, output offset
+rfu_out         Beat packing, pred_last, pred_tag and the output register
+rfu_sram_64x64  Macro wrapper with gated read and write clocks
+rfu_clk_gate    Clock gate wrapper
+==============  ==============================================================
+
+3. Window buffer
+================
+
+The ten macros form an even-row bank and an odd-row bank of five macros each.
+A bank word is 320 bits wide, which holds one row of 32 samples, four tiles
+across. Each bank holds 16 words of each of four footprint slots, so a slot has
+32 rows. The largest footprint, at a ratio of 2 in both directions, is 23 x 23
+samples. It spans at most four tiles across and seven tile rows (28 rows) at any
+alignment, so it fits one slot.
+
+The tile decoder writes one 80-bit tile row into each bank in the same cycle,
+at the same word, with a write mask that selects the tile's column. Each
+macro's write data is therefore a fixed wiring of the decoder's 160-bit write
+data. A read takes one 320-bit row from one bank.
+
+A slot is taken when the footprint's first tile is requested, so that header
+round trips do not hold a slot. It becomes ready once its last tile row has
+been written, and it is free again once the horizontal pass has issued the
+read of its last row. Writes and reads never meet in one slot, because a slot
+is read only once it is complete.
+
+4. Window read pipeline
+=======================
+
+The window read path has three stages, counted from the read address register
+in the read scheduler. The macro takes the address at the first edge, the bank
+is selected in front of the read register at the second, and the alignment
+network fills the registered tap windows at the third. The position and phase
+sideband follows a delay line of the same depth, and the vertical filter's row
+schedule counts on that depth, so no stage can be added to this path. Each row
+is held for ceil(8 / FILTER_LANES) cycles, two at four lanes, and the column
+group travels in the sideband.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The block has the two clocks below. clk_cfg is divided from clk_core at the
+source and is phase aligned with it, so crossings between them are timed as
+synchronous paths and no clock group or false path separates them. The two
+trees must be balanced against each other at the crossing registers.
+
+=========  ========  ========  ==============================================
+Clock      func      shift     Registers
+=========  ========  ========  ==============================================
+clk_core   943 ps    10 ns     datapath, read master, command and output ports
+clk_cfg    1,886 ps  10 ns     AXI4-Lite slave and configuration registers
+=========  ========  ========  ==============================================
+
+Every register with an enable is clocked through an rfu_clk_gate. Because the
+resets are synchronous, each gate's enable is ORed with its domain's reset, or
+a reset would never reach the registers behind a closed gate. The macros' read
+and write clocks are gated by their enables inside rfu_sram_64x64, because the
+macro model charges 1.345 pJ for every clock edge.
+
+Events of the clk_core domain that set a STATUS flag are held over two
+clk_core cycles, so that exactly one clk_cfg edge takes them whichever phase
+they start on. No clk_cfg strobe crosses to clk_core. CTRL.ENABLE and the
+configuration registers are levels, read by the command interface at the
+acceptance edge.
+
+5.2 Resets
+----------
+
+rst_core_n and rst_cfg_n are synchronous and active low. A reset of one domain
+leaves the other running. Their outcomes are given in the interface
+description, section 9.
+
+5.3 Modes
+---------
+
+The block has a functional mode (func, scan_en held at 0) and a scan shift mode
+(shift, scan_en held at 1, both clocks at 100 MHz). The flow's constraints
+leave scan_en free, so that shift paths through gated branches get hold repair.
+
+6. Throughput
+=============
+
+The sustained figures are measured by the testbench on streams of compressed
+tiles of one or two units, with a memory model that returns the first beat 48
+cycles after the request and one beat per cycle after that, cmd_valid and
+pred_ready held high. The table gives the budget of each stage per block at
+four lanes.
+
+==============  ==============  =============  ===============  ===================  ======
+Case            Tiles           Read beats     Decode cycles    Horizontal cycles    Target
+==============  ==============  =============  ===============  ===================  ======
+unscaled        12 (worst 15)   23             24 (worst 30)    30 (15 rows)         36
+2:1 both ways   23 (worst 28)   42             46 (worst 56)    46 (23 rows)         64
+==============  ==============  =============  ===============  ===================  ======
+
+An unscaled block needs 15 reference rows (8 + 7), and a block at 2:1 needs
+23 (2 x 7 + 8 + 1). At four lanes each row takes two cycles in the horizontal
+pass, so that pass bounds the unscaled case at 30 cycles. A block spends about
+190 cycles from acceptance to its last beat, two read round trips, decode and
+both passes, so about six commands are in flight at 36 cycles per block. Header
+reads run at least one command ahead of tile reads, and the header store holds
+the bytes of two commands, so the header round trip is hidden.
+
+7. Size
+=======
+
+The first synthesis of the full RTL (make synth, 2026-12-19) gives 58,422
+cells and 14,511 registers at FILTER_LANES = 4. FILTER_LANES sets the number
+of horizontal and vertical filter lanes, so it is the main sizing knob. Each
+setting from 2 to 6 was synthesized with the same script, and its throughput
+was measured with the workload run of the lanes testbench. The table gives
+the results. Area includes the ten macros (2,340.8 um2).
+
+==============  ===========  ===========  ==========  ======================  ======================
+FILTER_LANES    Cells        Registers    Area um2    Cycles/block, 1:1       Cycles/block, 2:1
+==============  ===========  ===========  ==========  ======================  ======================
+2               45,667       13,493       9,882.8     60                      88
+3               52,284       14,053       10,776.1    45                      66
+4               58,422       14,511       11,552.1    32                      49
+5               64,578       15,071       12,373.3    32                      49
+6               71,000       15,631       13,202.8    32                      49
+==============  ===========  ===========  ==========  ======================  ======================
+
+FILTER_LANES = 4 is the smallest setting that meets both throughput targets
+(36 and 64 cycles per block), so it is the one used. Two and three lanes
+come nearer the 50,000 placed cells of the requirements but miss the
+throughput. At four lanes the block is above that figure: 61,747 cells and
+3,980 taps after detailed placement in the trial run. The units that exceed
+the plan's estimate are the configuration registers (ASAP7 scan flip-flops
+have an inverted output only, so about 2,600 inverters follow the register
+outputs), the address generator (five queued command records of 232 bits and
+the header store) and the read scheduler (job double buffering and the
+sideband delay line).
+
+The table below gives the cells of each unit after detailed placement, with
+logic counted in the unit of the registers that it feeds, against the plan.
+
+==============  ==========  ==========
+Unit            Placed      Plan
+==============  ==========  ==========
+rfu_vfilt       9,647       8,000
+rfu_hfilt       9,058       6,000
+rfu_align       7,683       8,000
+rfu_addr_gen    7,562       4,000
+rfu_tile_dec    6,889       7,000
+rfu_cfg_regs    5,766       4,000
+rfu_vbuf        3,860       3,000
+rfu_cmd_if      3,215       3,000
+rfu_axi_rd      2,766       3,000
+rfu_rd_sched    2,507       1,500
+rfu_win_buf     1,401       2,500
+rfu_out         606         500
+top             787
+==============  ==========  ==========
+
+The rfu_coef instances are counted within the filters.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a 3:2 rectangle with the long side north, sized for 46%
+utilization at the floorplan. The core holds the synthesized cells at the
+size of their scan flip-flops and the macros.
+
+==========================================  ==================
+Quantity                                    Value
+==========================================  ==================
+Standard cells after synthesis              9,258.8 um2
+Scan flip-flops swapped in                  14,511
+Cells with scan flip-flops                  10,316.7 um2
+Macros, 10 x 8.36 x 28 um                   2,340.8 um2
+Core aimed at, (10,316.7 + 2,340.8) / 0.46  27,516.3 um2
+Core, 500 rows of 0.27 um                   204.66 x 135.00 um
+Die                                         208.98 x 139.32 um
+Starting utilization                        45.81%
+==========================================  ==================
+
+The die-to-core margin is 2.16 um on every side, which is 8 rows, 40 sites
+and 45 M4 pitches, so rows, tracks and macro pins all fall on the kit's grids.
+
+8.2 Macro band
+--------------
+
+The macros stand upright along the south edge, which has no pins, as five
+facing pairs. In each pair the even macro is mirrored (MY) and the odd one is
+upright (R0), so that the pin edges of both face a shared 12 um channel. The
+pair of slice i holds bits 64i to 64i + 63 of both banks, and the slices run
+0 to 4 from west to east. The band is 152.24 um wide (10 x 8.36 + 5 x 12 +
+4 x 2.16) and centred, so its middle lies under the alignment network, and
+26.2 um of rows remain on each side. A halo of 1.08 um surrounds each macro.
+Keeping the macros off the north edge leaves its tracks to the pins, and keeps
+the 160-bit write bus and the 320-bit read bus in the south half.
+
+8.3 Pins
+--------
+
+The north edge carries 333 pins on M5, west to east in the order AXI4 read
+address, AXI4 read data, command and samples, each bus with bits ascending,
+at a mean pitch of 0.587 um. The west edge carries 127 pins on M4 (AXI4-Lite,
+clocks, resets and scan), which stop 4 um above the macro band. South and east
+have no pins.
+
+8.4 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 straps that gather the rails, and a mesh of
+M8 and M9 over the whole block, with the supply pins on M9. Signals use M2 to
+M7 and never M8 or M9.
+
+=========  ========  ==========  ==========  ==============================
+Layer      Width um  Spacing um  Pitch um    Role
+=========  ========  ==========  ==========  ==============================
+M1, M2     0.018     rails       0.54        cell rows
+M5         0.120     0.072       10.8        rails to M8
+M5         0.504     0.096       4.18        macro pins to M8, over macros
+M8         1.600     1.000       10.8        mesh
+M9         1.600     1.000       21.6        mesh and supply pins
+=========  ========  ==========  ==========  ==============================
+
+The straps are sized against the static drop limit of 3% per rail with 2 mW
+assumed for each macro.
+
+8.5 Clock and scan
+------------------
+
+Flip-flops and clock buffers are LVT, and SLVT is used only where repair
+needs it, within 28% of the cells. The macros' clock pins hang on the
+register tree. Scan has eight chains: the clk_core registers form chains 0
+to 6 of 1,698 or 1,699 flip-flops, split by height, and the 2,620 clk_cfg
+registers form chain 7. Flip-flops are swapped for scan flip-flops after the
+floorplan and stitched by location after global placement. ASAP7's scan
+flip-flop has an inverted output only, so every stage of a chain inverts.
+
+9. Verification
+===============
+
+The reference model and its cases, the testbench and the project's own
+checks are described in the model, testbench and scripts folders. The
+testbench runs in Verilator under the sign-off command and in the four-state
+simulator, eleven runs in about six seconds. Its workload run gives the
+throughput figures of section 6.
+
+The window read bus, whose routed length is held to 1.3 times its Steiner
+estimate, is the set of 320 nets driven by the read register of rfu_win_buf
+(rd_data) and read by rfu_align. The window read depth is counted from the
+registers that drive the macros' read address and enable to the tap window
+registers of rfu_align, with the macro's synchronous read counted as one
+stage. It must be at most three.
