@@ -25,7 +25,7 @@ RTL       := $(foreach file,$(RTL_NAMES),$(if $(wildcard rtl/$(file)),rtl/$(file
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/tukuche_rfu_func.sdc \
                constraints/tukuche_rfu_flow.sdc
 
-.PHONY: all ci synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
+.PHONY: all ci cases model-check synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
 all: detail
 
 include tools/tools.mk
@@ -127,11 +127,26 @@ timing-modes: $(BUILD)/$(PLACED)/done
 ci-flow: stitch
 	$(MAKE) check-floorplan PLACED=stitch
 
-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+ci: model-check
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/stitch/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/stitch/$(DESIGN).def -j $(THREADS) --out build/signoff/early
+
+#==============================================================================
+# Reference model and its cases
+#==============================================================================
+
+# The committed cases must be what the generator writes, and the model's
+# self-check must fail on a perturbed coefficient.
+cases:
+	python3 -B model/gen_cases.py
+
+model-check:
+	python3 -B model/gen_cases.py --check
+	! python3 -B model/gen_cases.py --check --perturb > /dev/null
+	python3 -B model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
 
 include scripts/checks.mk
 
