@@ -484,6 +484,63 @@ def case_checker():
     return case
 
 
+def patchwork_picture(width, height, rng, kinds=(0, 1, 2, 2, 2, 2)):
+    """Each tile smooth (0), textured (1) or 0/1023 noise (2)."""
+    picture = smooth_picture(width, height, rng, level=150, texture=5)
+    for ty in range((height + 3) // 4):
+        kind = [rng.choice(kinds) for _ in range((width + 7) // 8)]
+        for y in range(4 * ty, min(4 * ty + 4, height)):
+            for x in range(width):
+                if kind[x // 8] == 1:
+                    picture[y][x] = model.clip(picture[y][x] + rng.randint(-12, 12), 0, 1023)
+                elif kind[x // 8] == 2:
+                    picture[y][x] = 1023 * rng.randint(0, 1)
+    return picture
+
+
+def case_store():
+    case = Case("store", 1010)
+    sizes = [(96, 64), (192, 128), (64, 48)]
+    ratios = [16384, 32768, 16384]
+    kinds = [(0, 1, 2, 2, 2, 2), (0, 1, 2, 2, 2, 2), (2,)]
+    tile_base = 0x10000
+    hdr_base = 0x00400
+    for ref, ((width, height), ratio) in enumerate(zip(sizes, ratios)):
+        picture = patchwork_picture(width, height, case.rng, kinds[ref])
+        case.add_reference(ref, picture, tile_base, hdr_base, (ratio, ratio),
+                           raw=lambda tx, ty: case.rng.random() < 0.25)
+        tiles = ((width + 7) // 8) * ((height + 3) // 4)
+        tile_base += 48 * tiles + 0x100
+        hdr_base += tiles + 0x40
+
+    # Footprints of 4, 7 and 7 tile rows in turn. Whichever three of them
+    # hold the header store while the tile phase waits for a slot, the next
+    # one only just fails to fit, so the store is filled to its last row.
+    # Unscaled blocks take phases near the half sample, whose negative lobes
+    # on the 0/1023 noise give the largest and the negative h values.
+    for index in range(60):
+        rows = (4, 7, 7)[index % 3]
+        ref = 0 if rows == 4 else 1
+        snapshot = case.registers.snapshot(ref)
+        while True:
+            pos_x = 8 * case.rng.randint(1, 10)
+            pos_y = 8 * case.rng.randint(1, 6)
+            mv_x = case.rng.randint(-64, 64)
+            mv_y = case.rng.randint(-64, 64)
+            columns = model.positions(pos_x, 0, mv_x, snapshot.ratio_x, 0)
+            lines = model.positions(pos_y, 0, mv_y, snapshot.ratio_y, 0)
+            _, _, ty0, ty1 = model.footprint(snapshot, columns, lines)
+            if ty1 - ty0 + 1 == rows and (ref == 1 or 5 <= columns[0][1] <= 11):
+                break
+        case.command(pos_x, pos_y, mv_x, mv_y, ref, case.rng.randint(0, ref))
+
+    # Half-sample columns on noise
+    for _ in range(36):
+        case.command(8 * case.rng.randint(1, 6), 8 * case.rng.randint(1, 4), 16 * case.rng.randint(-3, 3) + 8,
+                     case.rng.randint(-48, 48), 2)
+    return case
+
+
 def workload_picture(width, height, rng):
     """Picture whose tiles all compress into one or two units."""
     return smooth_picture(width, height, rng, level=100, texture=5)
@@ -503,7 +560,7 @@ def case_workload(name, seed, ratio, size):
 def all_cases():
     return [
         case_basic(), case_random(), case_ratios(), case_edges(), case_malformed(),
-        case_clamp(), case_checker(),
+        case_clamp(), case_checker(), case_store(),
         case_workload("workload_1to1", 808, 16384, (192, 128)),
         case_workload("workload_2to1", 909, 32768, (384, 256)),
     ]

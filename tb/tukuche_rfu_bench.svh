@@ -785,6 +785,7 @@ int driver_alignment = -1;
 
 int accepted_index [$];
 int accepted_total   = 0;
+int accepted_cycle   = 0;
 int lost_total       = 0;
 int output_beat      = 0;
 int blocks_total     = 0;
@@ -837,6 +838,7 @@ always @(posedge clk_core) begin : command_driver
             accepted = 1'b1;
             accepted_index.push_back(driver_queue[0]);
             accepted_total++;
+            accepted_cycle = core_cycle;
             void'(driver_queue.pop_front());
         end
     end
@@ -859,12 +861,17 @@ end
 int pred_ready_percent = 100;
 int pred_stall_period  = 0;
 int pred_stall_length  = 0;
+int pred_stall_spread  = 0;
 int pred_stall_count   = 0;
+int pred_stall_now     = 0;
 
+// Every low stretch lasts the stall length plus a random part of the spread
 always @(posedge clk_core) begin : prediction_ready
     if (pred_stall_period > 0) begin
         pred_stall_count = (pred_stall_count + 1) % pred_stall_period;
-        if (pred_stall_count < pred_stall_length)
+        if (pred_stall_count == 0 || pred_stall_spread == 0)
+            pred_stall_now = pred_stall_length + (pred_stall_spread > 0 ? random_range(0, pred_stall_spread) : 0);
+        if (pred_stall_count < pred_stall_now)
             pred_ready <= 1'b0;
         else
             pred_ready <= chance(pred_ready_percent);
@@ -1010,6 +1017,7 @@ task automatic set_quiet_ports();
     pred_ready_percent = 100;
     pred_stall_period  = 0;
     pred_stall_length  = 0;
+    pred_stall_spread  = 0;
     driver_gaps        = 1'b0;
     driver_alignment   = -1;
     lite_random        = 1'b0;
@@ -1179,6 +1187,13 @@ task automatic test_backpressure();
     names = '{"workload_1to1", "workload_2to1"};
     foreach (names[i])
         run_case(names[i], 1'b0);
+
+    // Long stretches hold the tile phase for want of a free slot while the
+    // header reads run ahead, so the header store fills to its limit
+    pred_stall_period  = random_range(560, 760);
+    pred_stall_length  = random_range(380, 460);
+    pred_ready_percent = 70;
+    run_case("store", 1'b0);
 endtask
 
 task automatic test_resets();
@@ -1231,10 +1246,55 @@ task automatic test_resets();
     wait_idle();
     check_reads_complete();
     check_final_status();
+
+    test_reset_sweep();
+endtask
+
+// rst_core_n at every cycle offset across one block's horizontal pass, each
+// followed by a block that must come out whole.  Commands 1 and 2 of case
+// store are 2:1 blocks of seven tile rows, whose pass of 22 rows ends about
+// ten cycles before the last beat.
+int sweep_first = 56;
+int sweep_last  = 8;
+
+task automatic test_reset_sweep();
+    int victim;
+    int follower;
+    int span;
+    full_reset();
+    load_case("store");
+    configure_case(1'b0);
+    victim   = 1;
+    follower = 2;
+
+    // Victim alone, from acceptance to its last beat
+    driver_queue.push_back(victim);
+    send_commands(0, -1);
+    wait_idle();
+    span = block_done_cycle[$] - accepted_cycle;
+    $display("resets: command %0d takes %0d cycles from acceptance to its last beat", victim, span);
+
+    for (int offset = span - sweep_first; offset < span - sweep_last; offset++) begin
+        driver_queue.push_back(victim);
+        wait_accepted(accepted_total + 1);
+        repeat (offset - (core_cycle - accepted_cycle)) @(posedge clk_core);
+        fork
+            core_reset(2);
+            begin
+                repeat (2) @(posedge clk_core);
+                driver_queue.push_back(follower);
+            end
+        join
+        wait_idle();
+    end
+    $display("resets: %0d offsets swept, %0d blocks lost to rst_core_n", sweep_first - sweep_last, lost_total);
+    check_final_status();
 endtask
 
 task automatic test_register_rules();
     logic [31:0] patterns [$];
+    logic [3:0]  strobes  [$];
+    int          sources  [$];
     logic [11:0] address;
     logic [31:0] value;
     full_reset();
@@ -1300,6 +1360,18 @@ task automatic test_register_rules();
                 value   = (field == 3) ? (patterns[p] & 32'h7fff_7fff) : patterns[p];
                 lite_write(address, value);
                 lite_expect(address, expected_read(address), "reference field pattern");
+            end
+
+    // Unstrobed bytes keep either old value, and every bit falls once more
+    strobes = '{4'h0, 4'hf, 4'h0};
+    sources = '{0, 0, 1};
+    foreach (strobes[s])
+        for (int r = 0; r < reference_count; r++)
+            for (int field = 0; field < field_count; field++) begin
+                address = 12'h100 + 12'(32 * r) + 12'(4 * field);
+                value   = (field == 3) ? (patterns[sources[s]] & 32'h7fff_7fff) : patterns[sources[s]];
+                lite_write(address, value, strobes[s]);
+                lite_expect(address, expected_read(address), "reference field under byte strobes");
             end
     lite_expect(ADDRESS_STATUS, 32'd0, "STATUS after in-range patterns");
 endtask
@@ -1469,6 +1541,20 @@ task automatic test_reversed_order();
     $display("%s: %0d commands again in reverse order", case_name, command_count);
 endtask
 
+// Short pred_ready stretches, each long enough to queue rows in front of
+// the vertical filter, over the cases with the largest horizontal values
+task automatic test_short_stalls();
+    string names [$];
+    pred_stall_period  = 80;
+    pred_stall_length  = 16;
+    pred_stall_spread  = 40;
+    pred_ready_percent = 80;
+    names = '{"checker", "store"};
+    foreach (names[i])
+        run_case(names[i], 1'b0);
+    set_quiet_ports();
+endtask
+
 task automatic test_cfgphase();
     test_register_rules();
     test_configuration_change();
@@ -1567,6 +1653,8 @@ initial begin
         test_reversed_order();
         check_final_status();
     end
+    if (test_name == "checker")
+        test_short_stalls();
     $display("test %s: %0d blocks checked, %0d bursts, %0d read beats, %0d cycles",
              test_name, blocks_total, bursts_total, beats_total, core_cycle);
     wait (error_count == errors_posted);
