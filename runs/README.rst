@@ -33,3 +33,12 @@ are ideal and wires are estimated from placement.
      - not run
      - 10,735.7 cells
      - trial_placement.rst
+   * - 2026-12-19 lanes
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 9,882.8 to 13,202.8 with macros
+     - lanes.rst
