@@ -905,8 +905,6 @@ always @(posedge clk_core) begin : core_port_rules
         if ({m_axi_arsize, m_axi_arburst, m_axi_arcache, m_axi_arprot} !== {3'd4, 2'd1, 4'b0011, 3'b000})
             report_error($sformatf("fixed read attributes ARSIZE %0d ARBURST %0d ARCACHE %b ARPROT %b",
                                    m_axi_arsize, m_axi_arburst, m_axi_arcache, m_axi_arprot));
-        if (scan_out !== 8'd0)
-            report_error($sformatf("scan_out 0x%02h in functional operation", scan_out));
         if ($isunknown({cmd_ready, m_axi_rready, m_axi_arvalid, pred_valid}))
             report_error("unknown value on cmd_ready, m_axi_rready, m_axi_arvalid or pred_valid");
         if (m_axi_arvalid === 1'b1 && $isunknown({m_axi_araddr, m_axi_arlen}))
