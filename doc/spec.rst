@@ -20,9 +20,16 @@ Positions, reference picture resampling and coefficients follow ITU-T H.266,
 clauses 8.5.6.3.1 and 8.5.6.3.2. The ports, registers and the arithmetic are
 given in the interface description, which is part of this specification.
 
-The block is flat on ASAP7 and is signed off at 1.06 GHz (943 ps) at the SS
-corner (0.63 V, 100 C). It holds about 50,000 placed standard cells and ten
-fakeregfile_64x64 macros.
+The block is flat on ASAP7 and is to be signed off at 1.06 GHz (943 ps) at the
+SS corner (0.63 V, 100 C). The requirements plan about 50,000 placed standard
+cells and ten fakeregfile_64x64 macros. At the four filter lanes that the
+throughput needs, the routed block holds 69,242 cells (section 7).
+
+The RTL is frozen at commit 239fa03. The outline that the 46% starting
+utilization and the 3:2 rectangle give, 208.98 x 139.32 um (29,115.1 um2), is
+fixed with it in the flow's settings. Later RTL changes need a reason from a
+report, a review or a failing test.
+
 
 2. Data flow
 ============

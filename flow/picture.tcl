@@ -9,5 +9,12 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(STAGE_OUT)/$design.def
 
 # Supply nets left out, so that the cells and macros show
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(STAGE_OUT)/layout.png
+# The README's small picture comes from the same script at a coarser scale.
+set resolution 0.1
+set picture    $::env(STAGE_OUT)/layout.png
+if {[info exists ::env(PICTURE)]} {
+    set resolution 0.35
+    set picture    $::env(PICTURE)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $picture
