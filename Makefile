@@ -25,7 +25,7 @@ RTL       := $(foreach file,$(RTL_NAMES),$(if $(wildcard rtl/$(file)),rtl/$(file
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/tukuche_rfu_func.sdc \
                constraints/tukuche_rfu_flow.sdc
 
-.PHONY: all ci cases model-check synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
+.PHONY: all ci cases model-check signoff synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
 all: detail
 
 include tools/tools.mk
@@ -35,11 +35,12 @@ include tb/bench.mk
 # Content stamps
 #==============================================================================
 
-# A stage's inputs.sha is rewritten only when the content of its inputs
-# changes, so a stage runs again only then, whatever the file dates say.
+# A stage's inputs.sha is rewritten only when the content of its inputs, or
+# the settings given as the second word, change, so a stage runs again only
+# then, whatever the file dates say.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.new
+	@{ echo '$(TOOL_VERSIONS)'; echo '$(2)'; sha256sum $(1); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 endef
@@ -64,7 +65,7 @@ synth: $(BUILD)/synth/done
 # Layout stages
 #==============================================================================
 
-STAGES := floorplan scan pdn place stitch detail
+STAGES := floorplan scan pdn place stitch detail cts groute route eco final
 
 floorplan_script := flow/floorplan.tcl
 floorplan_from   := synth
@@ -79,23 +80,69 @@ stitch_script    := flow/scan_stitch.tcl
 stitch_from      := place
 detail_script    := flow/detail_place.tcl
 detail_from      := stitch
+cts_script       := flow/cts.tcl
+cts_from         := detail
+groute_script    := flow/global_route.tcl
+groute_from      := cts
+route_script     := flow/route.tcl
+route_from       := groute
+route_threads    := 8
+eco_script       := flow/eco.tcl
+eco_from         := route
+eco_settings     := ECO_ROUND=$(ECO_ROUND) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+eco_extra         = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+final_script     := flow/final.tcl
+final_from       := eco
+final_extra      := flow/merge_gds.py
+
+# The ECO round reads sign-off's parasitics from ECO_SPEF_DIR where given,
+# and ECO_ROUND=1 asks for a round where nothing fails.
+ECO_ROUND    ?=
+ECO_SPEF_DIR ?=
+export ECO_ROUND ECO_SPEF_DIR
 
 define layout_stage
-$(1)_input ?= $(BUILD)/$($(1)_from)/$(DESIGN).odb
+$(1)_input   ?= $(BUILD)/$($(1)_from)/$(DESIGN).odb
+$(1)_threads ?= $(THREADS)
 
 $(BUILD)/$(1)/inputs.sha: $(BUILD)/$($(1)_from)/done FORCE
-	$$(call stamp,$(FLOW_COMMON) $($(1)_script) $$($(1)_input))
+	$$(call stamp,$(FLOW_COMMON) $($(1)_script) $$($(1)_input) $$($(1)_extra),$$($(1)_settings))
 
+$(BUILD)/$(1)/done: THREADS := $$($(1)_threads)
 $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
 	@echo "== $(1)"
-	@rm -rf $$(@D)/reports $$(@D)/$(DESIGN).odb $$(@D)/$(DESIGN).def $$(@D)/layout.png
-	STAGE_IN=$(BUILD)/$($(1)_from) STAGE_OUT=$$(@D) /usr/bin/time -f "%e s, %M kB" -o $$(@D)/runtime.txt \
-	    $(PNR) $($(1)_script) > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
+	@rm -rf $$(@D)/reports $$(@D)/$(DESIGN).* $$(@D)/layout.png
+	STAGE_IN=$(BUILD)/$($(1)_from) STAGE_OUT=$$(@D) STAGE_THREADS=$$(THREADS) \
+	    /usr/bin/time -f "%e s, %M kB" -o $$(@D)/runtime.txt \
+	    $$(PNR) $($(1)_script) > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
+	$$($(1)_after)
 	STAGE_OUT=$$(@D) $(OPENROAD) flow/picture.tcl > $$(@D)/picture.log 2>&1
 	@touch $$@
 
 $(1): $(BUILD)/$(1)/done
 endef
+
+#==============================================================================
+# GDS
+#==============================================================================
+
+# The routed DEF over the kit's LEF views, with the cells' own layouts. The
+# register file has no layout of its own and stays an empty cell.
+KIT_DIR   := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(KIT_DIR)/lef/fakeregfile_64x64.lef
+KIT_GDS   := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeregfile_64x64
+
+define final_after
+	/usr/bin/time -f "%e s, %M kB" -o $(@D)/runtime_gds.txt \
+	    python3 flow/merge_gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt --top $(DESIGN) \
+	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty '$(GDS_EMPTY)' \
+	    $(@D)/$(DESIGN).def $(@D)/$(DESIGN).gds > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
+endef
+
+gds: final
 
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
@@ -120,6 +167,17 @@ timing-modes: $(BUILD)/$(PLACED)/done
 	    STAGE_OUT=$(BUILD)/$(PLACED) MODE=$$mode CORNER=$$corner $(OPENROAD) -threads $(THREADS) \
 	        flow/time_modes.tcl > $(BUILD)/$(PLACED)/reports/$${mode}_$${corner}.log 2>&1; \
 	    cat $(BUILD)/$(PLACED)/reports/$${mode}_$${corner}_summary.rpt; done; done
+
+# Skew and insertion delay of each clock, by corner, on a stage after the
+# tree (CLOCK_STAGE), with the stage's own parasitics where it has them. It
+# runs in the layout tool, which times the routed block in seconds.
+CLOCK_STAGE ?= final
+clock-report: $(BUILD)/$(CLOCK_STAGE)/done
+	for corner in slow fast; do \
+	    CLOCK_DEF=$(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def CORNER=$$corner \
+	    CLOCK_SPEF=$(wildcard $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).spef) $(PNR) scripts/clock_report.tcl \
+	        > $(BUILD)/$(CLOCK_STAGE)/reports/clock_$$corner.log 2>&1; \
+	    grep -v '^\[' $(BUILD)/$(CLOCK_STAGE)/reports/clock_$$corner.log; done
 
 # What CI runs: the flow through global placement with the chains stitched,
 # its floorplan check, the equivalence of its netlist with the RTL, and the
@@ -147,6 +205,17 @@ model-check:
 	! python3 -B model/gen_cases.py --check --perturb > /dev/null
 	python3 -B model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
+
+
+#==============================================================================
+# Sign-off
+#==============================================================================
+
+# Every stage to the GDS, the sign-off command on it, then the project's own
+# checks on the same layout. Open items stand in signoff/pending.
+signoff: $(BUILD)/final/done
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN)
+	$(MAKE) checks CHECK_LAYOUT=$(BUILD)/final/$(DESIGN).def
 
 include scripts/checks.mk
 

@@ -4,6 +4,8 @@
 
 source flow/settings.tcl
 
+# The make stage may pin another count (the detailed router's)
+if {[info exists ::env(STAGE_THREADS)]} { set threads $::env(STAGE_THREADS) }
 set_thread_count $threads
 
 set stage_in  [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : ""}]
@@ -96,10 +98,39 @@ proc check_constraints {{open_pins {}}} {
 # Design
 #==============================================================================
 
+# Wires of a stage after the tree: the extraction that the stage before it
+# left, else estimates from the placement
+proc load_wires {} {
+    if {[file exists $::stage_in/$::design.spef]} {
+        read_spef $::stage_in/$::design.spef
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
 proc open_stage {} {
     read_libraries
     read_db $::stage_in/$::design.odb
     read_constraints
+
+    # Behind the tree the port delays count from the register nearest the
+    # mean clock arrival, which is picked again once the wires are known.
+    # The wires are read again after the constraints, whose output loads
+    # they must follow.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        load_wires
+        read_constraints
+        load_wires
+    }
+}
+
+# Parasitics of the routed wires from the kit's rules, which hold one set
+# for every corner
+proc extract_routed {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::stage_out/$::design.spef
+    read_spef $::stage_out/$::design.spef
 }
 
 proc save_stage {} {
@@ -184,6 +215,9 @@ proc units_by_cone {block} {
     return $unit
 }
 
+# Figures of a stage's own, added to its summary
+set stage_figures {}
+
 proc report_stage {stage} {
     set reports $::stage_out/reports
     set block [ord::get_db_block]
@@ -204,6 +238,7 @@ proc report_stage {stage} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
+        if {[$master getType] eq "CORE_SPACER"} continue
         if {[$master getType] eq "CORE_WELLTAP"} {
             incr taps
             set cell_area [expr {$cell_area + $area}]
@@ -259,7 +294,65 @@ proc report_stage {stage} {
     puts $channel [format "%-20s %.1f" setup_wns_ps $setup_wns]
     puts $channel [format "%-20s %.1f" setup_tns_ps $setup_tns]
     puts $channel [format "%-20s %.1f" hold_wns_ps $hold_wns]
+    dict for {figure value} $::stage_figures {
+        puts $channel [format "%-20s %s" $figure $value]
+    }
     close $channel
     puts [read [set channel [open $reports/summary.rpt]]]
     close $channel
+}
+
+#==============================================================================
+# Routing and fill
+#==============================================================================
+
+# Faults that the detailed router left, counted from its report
+proc report_route_faults {report} {
+    set count 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set count [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    dict set ::stage_figures route_drc $count
+    puts "detailed route violations: $count"
+    return $count
+}
+
+# Every site of every row taken by a cell, a tap or a filler
+proc check_rows_filled {report} {
+    set block [ord::get_db_block]
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set gaps 0
+    set channel [open $report w]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set spans {}
+        if {[dict exists $taken [$box yMin]]} {
+            set spans [lsort -integer -index 0 [dict get $taken [$box yMin]]]
+        }
+        set x [$box xMin]
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} continue
+            if {$x0 > $x} {
+                incr gaps
+                puts $channel "[$row getName] gap [expr {$x0 - $x}] at $x"
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < [$box xMax]} {
+            incr gaps
+            puts $channel "[$row getName] gap [expr {[$box xMax] - $x}] at $x"
+        }
+    }
+    puts $channel "gaps $gaps"
+    close $channel
+    dict set ::stage_figures row_gaps $gaps
+    if {$gaps} { error "$gaps gaps left in the rows, see $report" }
 }

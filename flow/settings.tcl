@@ -20,6 +20,7 @@ set macro_lefs      [list $platform/lef/$macro_master.lef]
 set macro_lib       $lib_dir/$macro_master.lib
 set tracks_script   $platform/openRoad/make_tracks.tcl
 set rc_script       $platform/setRC.tcl
+set rcx_rules       $platform/rcx_patterns.rules
 
 # Liberty by corner. LVT comes first: it sets the units and holds the flops
 # and clock buffers. The macro has a typical view only, read at both corners.
@@ -75,7 +76,7 @@ set site_width      0.054
 # {width height} in um, once frozen, replaces the derivation.
 set utilization     0.46
 set aspect          1.5
-set die_fixed       {}
+set die_fixed       {208.98 139.32}
 
 # Die edge to core, in both directions. 2.16 um is a whole number of rows,
 # sites and M4 pitches, so the rows and the M2 tracks stay in step and the
@@ -137,7 +138,9 @@ set tap_distance    25
 
 set supply_pin_layer M9
 set rail_width      0.018
-set m5_strap        {width 0.120 spacing 0.072 pitch 10.8 offset 2.7}
+# M5 at half the M8 pitch. At 10.8 um a macro channel held a single strap,
+# and its crowded rows dropped 8 mV along the rails to the far side.
+set m5_strap        {width 0.120 spacing 0.072 pitch 5.4 offset 2.7}
 set m5_macro_strap  {width 0.504 spacing 0.096 pitch 4.18 offset 0.96}
 set m8_strap        {width 1.600 spacing 1.000 pitch 10.8 offset 2.7}
 set m9_strap        {width 1.600 spacing 1.000 pitch 21.6 offset 5.4}
@@ -176,3 +179,60 @@ set setup_margin    0
 
 # Hold is repaired behind the clock tree, at both corners.
 set hold_margin     6
+
+#==============================================================================
+# Clock tree
+#==============================================================================
+
+# LVT buffers only, so that the tree keeps its delay across the Vt mix
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster     24
+set clock_max_skew    20
+
+# Widest net of the scan_en tree
+set scan_enable_fanout 64
+
+# Root delays of clk_cfg, about 24 ps each at the slow corner
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step   24
+set clock_balance_limit  12
+
+#==============================================================================
+# Global route
+#==============================================================================
+
+# Share of each layer's tracks held back from the global router for the
+# detailed router. The lower layers keep room for pin access and vias. M6
+# takes the horizontal wires over the macro band, where the macro straps and
+# their via stacks to M8 leave three tracks a gcell, and held one net too
+# many there with any share held back.
+set route_adjustment {
+    M2 0.25
+    M3 0.25
+    M4 0.25
+    M5 0.25
+    M6 0.00
+    M7 0.05
+}
+
+#==============================================================================
+# Detailed route and fill
+#==============================================================================
+
+# Decaps and fillers of every threshold voltage, to match the implant of the
+# cells beside each gap. They are placed ahead of the detailed route, which
+# then keeps its wires clear of the decaps' M1.
+set filler_cells {}
+foreach vt {L R SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${size}_ASAP7_75t_$vt
+    }
+}
+
+#==============================================================================
+# ECO
+#==============================================================================
+
+# Sign-off's parasitics by corner, as its run leaves them
+set eco_spef_files {slow SS.spef fast FF.spef}

@@ -1,0 +1,185 @@
+#==============================================================================
+# eco.tcl : repair round on the routed database
+#==============================================================================
+
+source flow/common.tcl
+
+# Behind the tree the clocks are propagated, and the port delays count from
+# their mean arrival.
+set clock_tree_built 1
+open_stage
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+#==============================================================================
+# Parasitics
+#==============================================================================
+
+# The stage opens on the route stage's extraction. Sign-off's own
+# parasitics replace it where a sign-off run has left them (ECO_SPEF_DIR).
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach scene {slow fast} {
+        read_spef -corner $scene $::env(ECO_SPEF_DIR)/[dict get $eco_spef_files $scene]
+    }
+}
+
+# clk_core's mean arrival less clk_cfg's at the slow corner, in ps
+proc clock_lag {} {
+    expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}
+}
+
+proc figures {} {
+    list [worst_slack -max] [worst_slack -min] [clock_lag] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+
+set before [figures]
+lassign $before setup hold lag slews caps fanouts
+set channel [open $stage_out/reports/eco.rpt w]
+puts $channel [format "%-8s %10s %10s %10s %6s %6s %6s" round setup_ps hold_ps cfg_lag_ps slew cap fanout]
+puts $channel [format "%-8s %10.1f %10.1f %10.1f %6d %6d %6d" before {*}$before]
+
+#==============================================================================
+# clk_cfg against clk_core
+#==============================================================================
+
+# The tree stage counted clk_cfg's root delays on estimated wires, which put
+# the larger clk_core tree up to 30 ps later than the extracted wires do. The
+# delays are counted again here: one is taken out or added for each delay's
+# worth of lag.
+set delays [lsort [lmap inst [$block getInsts] {
+    if {![string match clk_cfg_delay* [$inst getName]]} continue
+    $inst getName
+}]]
+set chain_end 0.0
+foreach name $delays {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name/Y] vertices] 0] rise max]
+    set chain_end [expr {max($chain_end, [$path arrival] * 1e12)}]
+}
+set delay_step [expr {[llength $delays] ? $chain_end / [llength $delays] : $clock_balance_step}]
+set delay_change [expr {-round(-$lag / $delay_step)}]
+if {$delay_change < -[llength $delays]} { set delay_change -[llength $delays] }
+puts [format "eco: clk_cfg lags clk_core by %.1f ps, %d delays of %.1f ps, change %d" \
+    [expr {-$lag}] [llength $delays] $delay_step $delay_change]
+
+#==============================================================================
+# Repair round
+#==============================================================================
+
+# Only new and resized cells move: the rest are locked around legalization.
+# Every net whose pins changed, or that reaches a cell that changed or moved,
+# loses its wires and is routed again, after the fillers are back in.
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+            [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+    return $pins
+}
+
+# ECO_ROUND=1 asks for a round even where nothing fails
+set asked [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "1"}]
+set rounds 0
+if {$asked || $delay_change || $setup < $setup_margin || $hold < 0 ||
+    $slews + $caps + $fanouts > 0} {
+    incr rounds
+    remove_fillers
+    set states [cell_states $block]
+    set pins [net_pins $block]
+
+    global_route -start_incremental
+
+    if {$delay_change < 0} {
+        remove_buffers {*}[lrange $delays 0 [expr {-$delay_change - 1}]]
+    }
+    set cfg_port [$block findBTerm clk_cfg]
+    for {set added 0} {$added < $delay_change} {incr added} {
+        insert_buffer -buffer_cell $clock_balance_buffer -net [[$cfg_port getNet] getName] \
+            -buffer_name clk_cfg_delay -net_name clk_cfg_delay
+    }
+
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states $name] &&
+            [lindex [dict get $states $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $states $name] && [dict get $states $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+        }
+    }
+    dict for {name now} [net_pins $block] {
+        if {![dict exists $pins $name] || [dict get $pins $name] ne $now} {
+            dict set changed $name [$block findNet $name]
+        }
+    }
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $changed] nets to route again"
+    global_route -end_incremental
+
+    filler_placement $filler_cells
+    connect_supplies
+
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $stage_out/reports/route_drc.rpt -verbose 1
+}
+
+#==============================================================================
+# Checks and results
+#==============================================================================
+
+check_placement -verbose -report_file_name $stage_out/reports/placement.rpt
+check_rows_filled $stage_out/reports/rows.rpt
+if {!$rounds} {
+    detailed_route -check_only -output_drc $stage_out/reports/route_drc.rpt -verbose 0
+}
+report_route_faults $stage_out/reports/route_drc.rpt
+check_supplies
+
+# Saved ahead of extraction, which drops the router's patches
+save_stage
+
+if {$rounds} {
+    extract_routed
+} else {
+    file copy -force $stage_in/$design.spef $stage_out/$design.spef
+}
+puts $channel [format "%-8s %10.1f %10.1f %10.1f %6d %6d %6d" after {*}[figures]]
+puts $channel "rounds $rounds, clk_cfg root delays changed by $delay_change"
+close $channel
+dict set stage_figures eco_rounds $rounds
+
+check_constraints
+report_stage eco
