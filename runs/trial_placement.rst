@@ -53,7 +53,7 @@ RTL with scan_en held at 0.
 4. Not checked
 ==============
 
-No clock tree, routing, IR drop, antenna, DRC or LVS. The laypnr timer reads
+No clock tree, routing, IR drop, antenna, DRC or LVS. The layout tool's timer reads
 the functional constraints about 34 ps more pessimistically than OpenROAD
 once scan_en is held by case analysis, so the flow times with scan_en free
 and the sign-off modes are timed in OpenROAD (tools/README.rst).
