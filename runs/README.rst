@@ -42,3 +42,21 @@ are ideal and wires are estimated from placement.
      - not run
      - 9,882.8 to 13,202.8 with macros
      - lanes.rst
+   * - 2026-12-20 layout A
+     - GDS, full sign-off
+     - +26.1 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 1 (M6)
+     - 257
+     - 11,371.4 cells
+     - first_full_pass.rst
+   * - 2026-12-20 layout B
+     - GDS, partial sign-off
+     - +24.3 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - not finished
+     - 11,486.4 cells
+     - first_full_pass.rst
