@@ -27,7 +27,7 @@ foreach {layer strap} [list M5 $m5_strap M8 $m8_strap M9 $m9_strap] {
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_rows_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 #==============================================================================
@@ -44,7 +44,8 @@ add_pdn_stripe -grid macros -layer M5 -width [dict get $m5_macro_strap width] \
     -offset [dict get $m5_macro_strap offset] -snap_to_grid
 
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 \
+    -max_rows $stack_rows_m5_m8
 
 pdngen -failed_via_report $stage_out/reports/failed_vias.rpt
 

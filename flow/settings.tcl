@@ -150,6 +150,11 @@ set m9_strap        {width 1.600 spacing 1.000 pitch 21.6 offset 5.4}
 set cut_pitch_m5_m8 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 
+# Rows of cuts in a stack from M5 to M8. Under the full width of an M8
+# strap the stack's M6 and M7 pads stood 1.54 um tall, over the deck's
+# 0.64 um for M6, and the end cuts of V7 lacked their enclosure.
+set stack_rows_m5_m8 6
+
 #==============================================================================
 # Scan
 #==============================================================================
