@@ -9,13 +9,14 @@ Tukuche-RFU interface description
 1. Overview
 ===========
 
-Tukuche-RFU takes one command for each 8x8 luma prediction block, reads the
-reference tiles that the block needs over an AXI4 read master, decodes them and
-returns the block as sixteen beats of four 16-bit prediction samples. Reference
-pictures are described by registers on an AXI4-Lite slave. This document gives
-everything that is visible at the ports and registers. The arithmetic of
-positions and filters follows ITU-T H.266 (V3, 09/2023), clauses 8.5.6.3.1 and
-8.5.6.3.2, and is restated in section 6 so that a model can be written from it.
+Tukuche-RFU takes one command for each 8x8 block of a luma prediction block,
+reads the reference tiles that the block needs over an AXI4 read master,
+decodes them and returns the block as sixteen beats of four 16-bit prediction
+samples. Reference pictures are described by registers on an AXI4-Lite slave.
+This document gives everything that is visible at the ports and registers. The
+arithmetic of positions and filters follows ITU-T H.266 (V3, 09/2023), clauses
+8.5.6.3.1 and 8.5.6.3.2, and is restated in section 6 so that a model can be
+written from it.
 
 The block has two clocks. clk_core (943 ps) runs the datapath and every port
 except the AXI4-Lite slave. clk_cfg (1,886 ps) is divided from clk_core at the
@@ -96,7 +97,7 @@ pred_valid  out    1      Beat valid
 pred_ready  in     1      Beat ready
 pred_data   out    64     Four samples, sample k on bits 16k+15 to 16k (section 7)
 pred_last   out    1      Asserted on the sixteenth beat of a block
-pred_tag    out    5      Tag of the command that the beat belongs to, on every beat
+pred_tag    out    1      Tag of the command that the beat belongs to, on every beat
 ==========  =====  =====  ================================================================
 
 2.5 AXI4-Lite slave
@@ -217,32 +218,57 @@ to the same register is applied, the read returns the old value.
 4.1 Command word
 ----------------
 
-A command describes one 8x8 luma block. Its fields are laid out in cmd_data as
+A command describes one 8x8 luma block of a prediction block. It carries the
+origin of the prediction block, from which the positions are scaled, and the
+offset of the 8x8 block inside it. Its fields are laid out in cmd_data as
 follows.
 
 ========  =======  ============================================================
 Bits      Name     Description
 ========  =======  ============================================================
-12:0      pos_x    Horizontal position of the block in the current picture
-25:13     pos_y    Vertical position of the block in the current picture
-43:26     mv_x     Horizontal motion vector, 1/16 sample, two's complement
-61:44     mv_y     Vertical motion vector, 1/16 sample, two's complement
-65:62     ref_idx  Reference picture, selects the REF_* registers
-66        hpel_if  Half-sample interpolation filter flag (hpelIfIdx of H.266)
-71:67     tag      Returned with every beat of the block on pred_tag
+10:0      org_x    Horizontal origin of the prediction block, xSb = 4 org_x
+21:11     org_y    Vertical origin of the prediction block, ySb = 4 org_y
+25:22     blk_x    Horizontal offset of the block in the prediction block, in
+                   units of 8 samples
+29:26     blk_y    Vertical offset of the block, in units of 8 samples
+47:30     mv_x     Horizontal motion vector, 1/16 sample, two's complement
+65:48     mv_y     Vertical motion vector, 1/16 sample, two's complement
+69:66     ref_idx  Reference picture, selects the REF_* registers
+70        hpel_if  Half-sample interpolation filter flag (hpelIfIdx of H.266)
+71        tag      Returned with every beat of the block on pred_tag
 ========  =======  ============================================================
+
+The block covers the current picture's samples 4 org_x + 8 blk_x to
+4 org_x + 8 blk_x + 7 across and 4 org_y + 8 blk_y to 4 org_y + 8 blk_y + 7
+down. (xSb, ySb) is the top-left sample of the prediction block, as ITU-T
+H.266 clause 8.5.6.3.1 uses it, and every 8x8 block of one prediction block
+carries the same origin, motion vector, reference and hpel_if. For a scaled
+reference the standard disables DMVR and BDOF, so the prediction block is the
+whole coding unit, up to 128x128 (offsets up to 15). Where the standard
+splits a coding unit into subblocks of 8x8 or more (DMVR and BDOF at 16x16,
+subblock temporal motion vector prediction at 8x8), each subblock is a
+prediction block with its own origin. The 8x8 blocks of a prediction block can
+be sent in any order and interleaved with other commands.
+
+Subblock modes whose subblocks are smaller than 8x8, such as affine motion
+with 4x4 subblocks, give each subblock its own motion vector and cannot be
+carried by one command. A prediction block 4 samples wide or high is sent
+with that offset at 0. The samples of its commands that fall outside it are
+computed and returned like the others, and the predictor drops them.
 
 4.2 Acceptance
 --------------
 
 cmd_ready is high when neither reset is asserted, CTRL.ENABLE is set and a
-command context is free. Six contexts are held. A command takes the reference
-registers of its ref_idx, and CUR_WIN, as they stand at the clk_core edge at
-which it is accepted, and uses that copy to the end. A register write whose
-response has been taken before a command is accepted is seen by that command.
-A write whose address or data is accepted after the command is not. For a write
-in progress while the command is accepted the order is free, and the command
-sees either the whole old or the whole new register value.
+command context is free. Six contexts are held, and no buffer stands ahead of
+them, so a command offered while cmd_ready is low is neither held nor copied
+before the edge that accepts it. A command takes the reference registers of its
+ref_idx, and CUR_WIN, as they stand at the clk_core edge at which it is
+accepted, and uses that copy to the end. A register write whose response has
+been taken before a command is accepted is seen by that command. A write whose
+address or data is accepted after the command is not. For a write in progress
+while the command is accepted the order is free, and the command sees either
+the whole old or the whole new register value.
 
 Blocks are returned in the order in which their commands were accepted.
 
@@ -306,26 +332,45 @@ returns a response other than OKAY, every sample of that tile is 512 and
 STATUS.TILE_RESP_ERR is set. Such a tile is not decoded, so it never sets
 STATUS.WIDTH_OVERFLOW.
 
+A footprint in which no tile is read, because every header byte is malformed
+or came in a beat with an error response, goes through the unit like any
+other. Its tiles are dispatched in raster order as fills of 512, and the first
+of them takes a window buffer slot. The header store, which holds the header
+bytes of footprints that wait for their tiles, releases each of the
+footprint's rows once the tiles of that row are dispatched. The block is returned with every
+sample v = 8,192 (pred_data 0 in every lane) and with STATUS.HDR_BAD or
+STATUS.HDR_RESP_ERR set. Any number of such commands in a row complete, and
+the commands after them are not held.
+
 6. Positions and filters
 ========================
 
 6.1 Reference positions
 -----------------------
 
-For a command with position (xSb, ySb), motion vector (mvx, mvy) and reference
-r, with ratios Rx and Ry, reference window offsets (Lr, Tr) and current window
-offsets (Lc, Tc), the horizontal positions of the eight output columns
-l = 0 to 7 are computed exactly as ITU-T H.266 clause 8.5.6.3.1 does, with
-signed integers of unlimited width and floor division for every right shift:
+For a command with origin (xSb, ySb) = (4 org_x, 4 org_y), offsets blk_x and
+blk_y, motion vector (mvx, mvy) and reference r, with ratios Rx and Ry,
+reference window offsets (Lr, Tr) and current window offsets (Lc, Tc), the
+horizontal positions of the eight output columns l = 0 to 7 are computed
+exactly as ITU-T H.266 clause 8.5.6.3.1 does for the prediction block's
+column xL = 8 blk_x + l, with signed integers of unlimited width and floor
+division for every right shift:
 
 * refxSb = (((xSb - Lc) << 4) + mvx) Rx
 * Ax = sign(refxSb) ((abs(refxSb) + 128) >> 8) + (Lr << 10) + 32
 * Sx = (Rx + 8) >> 4
-* refx(l) = (Ax + l Sx) >> 6
+* refx(l) = (Ax + (8 blk_x + l) Sx) >> 6
 * xInt(l) = refx(l) >> 4 and xFrac(l) = refx(l) & 15
 
 The vertical positions yInt(j) and yFrac(j) of the eight output rows
-j = 0 to 7 follow in the same way from ySb, Tc, mvy, Ry and Tr.
+j = 0 to 7 follow in the same way from ySb, blk_y, Tc, mvy, Ry and Tr.
+
+Ax is shared by every 8x8 block of a prediction block. When Rx is 16,384 the
+positions depend only on xSb + 8 blk_x, but at other ratios the origin
+matters. At Rx = 21,845 with zero motion vector and window offsets, column 0
+of the block at blk_x = 7 in a prediction block at xSb = 0 (xL = 56) has
+refx = 1,194 (phase 10), while the same column taken as the origin of a
+prediction block at xSb = 56 gives 1,195 (phase 11).
 
 6.2 Reference samples and footprint
 -----------------------------------

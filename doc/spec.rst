@@ -12,13 +12,14 @@ Tukuche-RFU specification
 Tukuche-RFU is the luma reference fetch and resampling unit of one
 inter-prediction pipe of a VVC decoder. A display SoC decoder carries four of
 them to reach 8K at 60 frames per second. The block takes one command for each
-8x8 luma block, reads the reference tiles that the block needs over a 128-bit
-AXI4 read master, decodes them into a window buffer of ten 64x64 two-port
-macros, and resamples them with an 8-tap horizontal filter followed by an
-8-tap vertical filter into sixteen beats of four 16-bit prediction samples.
-Positions, reference picture resampling and coefficients follow ITU-T H.266,
-clauses 8.5.6.3.1 and 8.5.6.3.2. The ports, registers and the arithmetic are
-given in the interface description, which is part of this specification.
+8x8 block of a luma prediction block, reads the reference tiles that the block
+needs over a 128-bit AXI4 read master, decodes them into a window buffer of
+ten 64x64 two-port macros, and resamples them with an 8-tap horizontal filter
+followed by an 8-tap vertical filter into sixteen beats of four 16-bit
+prediction samples. Positions, reference picture resampling and coefficients
+follow ITU-T H.266, clauses 8.5.6.3.1 and 8.5.6.3.2. The ports, registers and
+the arithmetic are given in the interface description, which is part of this
+specification.
 
 The block is flat on ASAP7 and is to be signed off at 1.06 GHz (943 ps) at the
 SS corner (0.63 V, 100 C). The requirements plan about 50,000 placed standard
@@ -35,9 +36,13 @@ report, a review or a failing test.
 ============
 
 A command is accepted by the command interface, which copies the referenced
-configuration into one of six command contexts. The address generator computes
-the reference positions of the block's eight columns and eight rows, clips the
-8-tap footprint to the picture and turns it into a set of 8x4 tiles, at most
+configuration into one of six command contexts. The command carries the origin
+of its prediction block in units of four samples and the offset of the 8x8
+block inside it in units of eight, so that the 8x8 blocks of a scaled
+prediction block get the standard's phases. The address generator scales the
+origin and adds the offset times the ratio's step, which gives the reference
+positions of the block's eight columns and eight rows. It clips the 8-tap
+footprint to the picture and turns it into a set of 8x4 tiles, at most
 four across and seven high. It first reads the tiles' header bytes and then
 the tiles themselves through the read master. The tile decoder writes two
 decoded tile rows per cycle into one of four footprint slots of the window
@@ -267,9 +272,9 @@ the 160-bit write bus and the 320-bit read bus in the south half.
 8.3 Pins
 --------
 
-The north edge carries 333 pins on M5, west to east in the order AXI4 read
+The north edge carries 329 pins on M5, west to east in the order AXI4 read
 address, AXI4 read data, command and samples, each bus with bits ascending,
-at a mean pitch of 0.587 um. The west edge carries 127 pins on M4 (AXI4-Lite,
+at a mean pitch of 0.594 um. The west edge carries 127 pins on M4 (AXI4-Lite,
 clocks, resets and scan), which stop 4 um above the macro band. South and east
 have no pins.
 

@@ -144,9 +144,24 @@ class Case:
     def set_header(self, ref, tx, ty, value):
         self.memory.write(self.header_address(ref, tx, ty), bytes([value]))
 
-    def command(self, pos_x, pos_y, mv_x, mv_y, ref, hpel=0):
-        tag = len(self.commands) & 31
-        self.commands.append(Command(pos_x, pos_y, mv_x, mv_y, ref, hpel, tag))
+    def command(self, org_x, org_y, blk_x, blk_y, mv_x, mv_y, ref, hpel=0):
+        tag = len(self.commands) & 1
+        self.commands.append(Command(org_x, org_y, blk_x, blk_y, mv_x, mv_y, ref, hpel, tag))
+
+    def block(self, pos_x, pos_y, mv_x, mv_y, ref, hpel=0):
+        """An 8x8 block at a 4-aligned position, split into origin and offset."""
+        org_x, blk_x = split_position(pos_x)
+        org_y, blk_y = split_position(pos_y)
+        self.command(org_x, org_y, blk_x, blk_y, mv_x, mv_y, ref, hpel)
+
+    def prediction_block(self, pos_x, pos_y, width, height, mv_x, mv_y, ref, hpel=0, offsets=None):
+        """The 8x8 commands of a prediction block, in raster order or as listed."""
+        assert pos_x % 4 == 0 and pos_y % 4 == 0
+        if offsets is None:
+            offsets = [(blk_x, blk_y) for blk_y in range(height // 8) for blk_x in range(width // 8)]
+        for blk_x, blk_y in offsets:
+            assert blk_x < width // 8 and blk_y < height // 8
+            self.command(pos_x // 4, pos_y // 4, blk_x, blk_y, mv_x, mv_y, ref, hpel)
 
     def run(self):
         self.write(model.REG_CTRL, 1)
@@ -170,7 +185,7 @@ class Case:
                     handle.write("%0*x\n" % (digits, entry))
 
         save_list("regs.hex", [address << 32 | data for address, data in self.writes], 11)
-        save_list("cmds.hex", [command.word() for command in self.commands], 18)
+        save_list("cmds.hex", [command.encode() for command in self.commands], 18)
         save_list("expect.hex", [beat for result in results for beat in result.beats], 16)
         save_list("status.hex", [status], 8)
         save_list("resp.hex", [code << 30 | index for index, code in sorted(self.memory.responses.items())], 8)
@@ -199,6 +214,17 @@ class Case:
 # Helpers for placing blocks
 # ==============================================================================
 
+def split_position(position):
+    """Origin in units of 4 and offset in units of 8 of a 4-aligned position.
+
+    The offset cycles through 0 to 3 with the position, so that scaled
+    blocks take their phases from an origin other than their own corner.
+    """
+    assert position % 4 == 0 and 0 <= position <= 8188
+    offset = (position >> 3) & 3
+    return (position - 8 * offset) >> 2, offset
+
+
 def current_size(snapshot):
     """Current picture size that maps onto the reference at its ratios."""
     width = (snapshot.width + snapshot.ref_left) * 16384 // snapshot.ratio_x + snapshot.cur_left
@@ -214,10 +240,10 @@ def random_block(case, ref, spread=64, outside=0.0, hpel=None, aligned=0.7):
         pos_x = 8 * rng.randint(0, max(width // 8 - 1, 0))
         pos_y = 8 * rng.randint(0, max(height // 8 - 1, 0))
     else:
-        pos_x = rng.randint(0, width - 1)
-        pos_y = rng.randint(0, height - 1)
-    pos_x = model.clip(pos_x, 0, 8191)
-    pos_y = model.clip(pos_y, 0, 8191)
+        pos_x = 4 * rng.randint(0, (width - 1) // 4)
+        pos_y = 4 * rng.randint(0, (height - 1) // 4)
+    pos_x = model.clip(pos_x, 0, 8188)
+    pos_y = model.clip(pos_y, 0, 8188)
     if rng.random() < outside:
         mv_x = rng.randint(-(1 << 17), (1 << 17) - 1)
         mv_y = rng.randint(-(1 << 17), (1 << 17) - 1)
@@ -226,7 +252,7 @@ def random_block(case, ref, spread=64, outside=0.0, hpel=None, aligned=0.7):
         mv_y = rng.randint(-spread * 16, spread * 16)
     if hpel is None:
         hpel = rng.randint(0, 1)
-    case.command(pos_x, pos_y, mv_x, mv_y, ref, hpel)
+    case.block(pos_x, pos_y, mv_x, mv_y, ref, hpel)
 
 
 # ==============================================================================
@@ -241,7 +267,7 @@ def case_basic():
             (16, 16, 0, 0, 0), (8, 8, 16, -16, 0), (24, 16, 4, 0, 0), (32, 8, 0, 12, 0),
             (16, 24, 8, 8, 0), (16, 24, 8, 8, 1), (40, 16, 5, 11, 0), (8, 24, -3, -7, 1),
             (48, 32, -9, 2, 0), (24, 8, 24, 40, 0)]:
-        case.command(pos_x, pos_y, mv_x, mv_y, 0, hpel)
+        case.block(pos_x, pos_y, mv_x, mv_y, 0, hpel)
     return case
 
 
@@ -268,22 +294,24 @@ def lone_sample_search(case, ref, row, column, x_phase, y_phase):
     """A block with the lone sample under the given phase in each direction.
 
     At phase 8 the sample may sit under tap 3 or tap 4, at phase 0 it must sit
-    under tap 3, the unit tap.
+    under tap 3, the unit tap. Blocks at offset 1 in their prediction block
+    are tried first.
     """
     snapshot = case.registers.snapshot(ref)
 
     def search(offset, ratio, ref_offset, target, phase):
         wanted = (target, target - 1) if phase == 8 else (target,)
-        for block in range(0, 64, 8):
-            for mv in range(0, 64):
-                for integer, frac in model.positions(block, offset, mv, ratio, ref_offset):
-                    if frac == phase and integer in wanted:
-                        return block, mv
+        for blk in (1, 0):
+            for origin in range(0, 64, 4):
+                for mv in range(0, 64):
+                    for integer, frac in model.positions(origin, 8 * blk, offset, mv, ratio, ref_offset):
+                        if frac == phase and integer in wanted:
+                            return origin >> 2, blk, mv
         raise RuntimeError("no position found")
 
-    pos_x, mv_x = search(snapshot.cur_left, snapshot.ratio_x, snapshot.ref_left, column, x_phase)
-    pos_y, mv_y = search(snapshot.cur_top, snapshot.ratio_y, snapshot.ref_top, row, y_phase)
-    return pos_x, pos_y, mv_x, mv_y
+    org_x, blk_x, mv_x = search(snapshot.cur_left, snapshot.ratio_x, snapshot.ref_left, column, x_phase)
+    org_y, blk_y, mv_y = search(snapshot.cur_top, snapshot.ratio_y, snapshot.ref_top, row, y_phase)
+    return org_x, org_y, blk_x, blk_y, mv_x, mv_y
 
 
 def case_ratios():
@@ -318,13 +346,13 @@ def case_ratios():
         tile_base += 48 * 8 * 10 + 0x100
         hdr_base += 8 * 10 + 0x40
     for hpel in (0, 1):
-        case.command(24, 8, 8, 0, 8, hpel)
-        case.command(24, 8, 0, 8, 8, hpel)
-        case.command(24, 8, 8, 8, 8, hpel)
+        case.block(24, 8, 8, 0, 8, hpel)
+        case.block(24, 8, 0, 8, 8, hpel)
+        case.block(24, 8, 8, 8, 8, hpel)
     for ref, _, phases in lone_refs[1:]:
-        pos_x, pos_y, mv_x, mv_y = lone_sample_search(case, ref, 13, 27, *phases)
+        fields = lone_sample_search(case, ref, 13, 27, *phases)
         for hpel in (0, 1):
-            case.command(pos_x, pos_y, mv_x, mv_y, ref, hpel)
+            case.command(*fields, ref, hpel)
     return case
 
 
@@ -352,18 +380,22 @@ def case_edges():
     for ref in range(len(references)):
         snapshot = case.registers.snapshot(ref)
         width, height = current_size(snapshot)
-        corners = [(0, 0), (max(width - 8, 0), 0), (0, max(height - 8, 0)),
-                   (max(width - 8, 0), max(height - 8, 0)), (max(width - 3, 0), max(height - 5, 0))]
+        right = max(width - 8, 0) & ~3
+        bottom = max(height - 8, 0) & ~3
+        beyond_x = (max(width - 3, 0) + 3) & ~3
+        beyond_y = (max(height - 5, 0) + 3) & ~3
+        corners = [(0, 0), (right, 0), (0, bottom), (right, bottom), (beyond_x, beyond_y)]
         for pos_x, pos_y in corners:
-            case.command(min(pos_x, 8191), min(pos_y, 8191), case.rng.randint(-40, 40),
-                         case.rng.randint(-40, 40), ref, case.rng.randint(0, 1))
+            case.block(min(pos_x, 8188), min(pos_y, 8188), case.rng.randint(-40, 40),
+                       case.rng.randint(-40, 40), ref, case.rng.randint(0, 1))
         for mv_x in extremes:
             for mv_y in extremes:
-                case.command(case.rng.randint(0, 8191), case.rng.randint(0, 8191), mv_x, mv_y, ref)
-        case.command(8191, 8191, extremes[1], extremes[1], ref, 1)
-        case.command(0, 0, extremes[0], extremes[0], ref, 1)
-        case.command(0, 8191, -1000, 1000, ref)
-        case.command(8191, 0, 1000, -1000, ref)
+                case.command(case.rng.randint(0, 2047), case.rng.randint(0, 2047), case.rng.randint(0, 15),
+                             case.rng.randint(0, 15), mv_x, mv_y, ref)
+        case.command(2047, 2047, 15, 15, extremes[1], extremes[1], ref, 1)
+        case.command(0, 0, 0, 0, extremes[0], extremes[0], ref, 1)
+        case.command(0, 2047, 0, 15, -1000, 1000, ref)
+        case.command(2047, 0, 15, 0, 1000, -1000, ref)
     return case
 
 
@@ -425,11 +457,11 @@ def case_malformed():
 
     for pos_x, pos_y in [(8, 8), (8, 4), (40, 12), (40, 4), (16, 16), (48, 28), (24, 24), (48, 24),
                          (8, 36), (56, 40), (48, 40), (8, 40), (24, 32)]:
-        case.command(pos_x, pos_y, case.rng.randint(-8, 8), case.rng.randint(-8, 8), 0)
+        case.block(pos_x, pos_y, case.rng.randint(-8, 8), case.rng.randint(-8, 8), 0)
     for pos_x, pos_y in [(0, 0), (8, 0), (16, 8), (40, 8), (32, 4), (80, 8), (88, 24), (0, 24)]:
-        case.command(pos_x, pos_y, case.rng.randint(-8, 8), case.rng.randint(-8, 8), 1)
+        case.block(pos_x, pos_y, case.rng.randint(-8, 8), case.rng.randint(-8, 8), 1)
     for pos_x, pos_y in [(32, 4), (40, 0)]:
-        case.command(pos_x, pos_y, case.rng.randint(-8, 8), case.rng.randint(-8, 8), 2)
+        case.block(pos_x, pos_y, case.rng.randint(-8, 8), case.rng.randint(-8, 8), 2)
     return case
 
 
@@ -476,11 +508,11 @@ def case_checker():
     case.add_reference(2, picture, 0x02000, 0x00100, (24576, 24576), raw=raw)
     for pos_x, pos_y in [(16, 16), (40, 40), (48, 24), (8, 8), (20, 12)]:
         for hpel in (0, 1):
-            case.command(pos_x, pos_y, 8, 8, 0, hpel)
+            case.block(pos_x, pos_y, 8, 8, 0, hpel)
     for ref in (1, 2):
         for _ in range(4):
-            case.command(8 * case.rng.randint(0, 3), 8 * case.rng.randint(0, 3),
-                         case.rng.randint(-32, 32), case.rng.randint(-32, 32), ref)
+            case.block(8 * case.rng.randint(0, 3), 8 * case.rng.randint(0, 3),
+                       case.rng.randint(-32, 32), case.rng.randint(-32, 32), ref)
     return case
 
 
@@ -523,21 +555,129 @@ def case_store():
         ref = 0 if rows == 4 else 1
         snapshot = case.registers.snapshot(ref)
         while True:
-            pos_x = 8 * case.rng.randint(1, 10)
-            pos_y = 8 * case.rng.randint(1, 6)
-            mv_x = case.rng.randint(-64, 64)
-            mv_y = case.rng.randint(-64, 64)
-            columns = model.positions(pos_x, 0, mv_x, snapshot.ratio_x, 0)
-            lines = model.positions(pos_y, 0, mv_y, snapshot.ratio_y, 0)
+            org_x, blk_x = split_position(8 * case.rng.randint(1, 10))
+            org_y, blk_y = split_position(8 * case.rng.randint(1, 6))
+            command = Command(org_x, org_y, blk_x, blk_y, case.rng.randint(-64, 64), case.rng.randint(-64, 64), ref)
+            columns, lines = model.command_positions(snapshot, command)
             _, _, ty0, ty1 = model.footprint(snapshot, columns, lines)
             if ty1 - ty0 + 1 == rows and (ref == 1 or 5 <= columns[0][1] <= 11):
                 break
-        case.command(pos_x, pos_y, mv_x, mv_y, ref, case.rng.randint(0, ref))
+        case.command(org_x, org_y, blk_x, blk_y, command.mv_x, command.mv_y, ref, case.rng.randint(0, ref))
 
     # Half-sample columns on noise
     for _ in range(36):
-        case.command(8 * case.rng.randint(1, 6), 8 * case.rng.randint(1, 4), 16 * case.rng.randint(-3, 3) + 8,
-                     case.rng.randint(-48, 48), 2)
+        case.block(8 * case.rng.randint(1, 6), 8 * case.rng.randint(1, 4), 16 * case.rng.randint(-3, 3) + 8,
+                   case.rng.randint(-48, 48), 2)
+    return case
+
+
+def case_pblock():
+    case = Case("pblock", 1111)
+
+    # Ratio, reference window, prediction block (x, y, width, height), MV, hpel_if
+    # and the 8x8 blocks sent. The first is 2560 to 1920 with the block at 0.
+    diagonals = [(k, k) for k in range(16)] + [(15 - k, k) for k in range(16)]
+    specs = [
+        ((21845, 21845), (0, 0), (0, 0, 64, 64), (0, 0), 0, None),
+        ((10923, 27307), (3, -2), (16, 8, 128, 128), (-37, 23), 0, diagonals),
+        ((2048, 2048), (4, -2), (12, 20, 32, 16), (37, -21), 0, None),
+        ((20481, 28673), (-6, 3), (44, 8, 16, 32), (-50, 13), 1, None),
+        ((28673, 20481), (2, 5), (4, 36, 64, 8), (5, 77), 0, None),
+        ((32768, 32768), (-8, -4), (28, 4, 8, 64), (-3, -9), 0, None),
+        ((16384, 16384), (5, -3), (20, 12, 16, 16), (8, -24), 1, None),
+        ((16384, 16384), (0, 0), (40, 28, 32, 8), (21, -30), 0, None),
+    ]
+    tile_base = 0x10000
+    hdr_base = 0x00100
+    for ref, (ratio, window, (x, y, width, height), mv, hpel, offsets) in enumerate(specs):
+        ref_width = ((x + width + 8) * ratio[0] >> 14) + abs(window[0]) + 16
+        ref_height = ((y + height + 8) * ratio[1] >> 14) + abs(window[1]) + 16
+        picture = smooth_picture(ref_width, ref_height, case.rng, level=150, texture=60, noise=12)
+        case.add_reference(ref, picture, tile_base, hdr_base, ratio, window,
+                           raw=lambda tx, ty: case.rng.random() < 0.1)
+        tiles = ((ref_width + 7) // 8) * ((ref_height + 3) // 4)
+        tile_base += 48 * tiles + 0x100
+        hdr_base += tiles + 0x40
+        case.prediction_block(x, y, width, height, mv[0], mv[1], ref, hpel, offsets)
+
+    # Most blocks of the first prediction block get other phases when each is
+    # taken as a prediction block of its own
+    snapshot = case.registers.snapshot(0)
+    differing = 0
+    for command in case.commands[:64]:
+        alone = Command(command.org_x + 2 * command.blk_x, command.org_y + 2 * command.blk_y, 0, 0,
+                        command.mv_x, command.mv_y, 0)
+        differing += model.command_positions(snapshot, command) != model.command_positions(snapshot, alone)
+    assert differing > 32, differing
+    return case
+
+
+def case_badfoot():
+    case = Case("badfoot", 1212)
+
+    # Reference 0 valid with header 0 in two corner tiles, 1 and 2 with every
+    # header beat answered with an error, 3 with every header byte malformed,
+    # 4 valid and scaled
+    specs = [
+        ((64, 48), (16384, 16384)),
+        ((96, 96), (32768, 32768)),
+        ((96, 96), (32768, 32768)),
+        ((96, 96), (32768, 32768)),
+        ((80, 60), (20481, 24576)),
+    ]
+    tile_base = 0x10000
+    hdr_base = 0x00100
+    for ref, ((width, height), ratio) in enumerate(specs):
+        picture = mixed_picture(width, height, case.rng)
+        case.add_reference(ref, picture, tile_base, hdr_base, ratio)
+        tiles = ((width + 7) // 8) * ((height + 3) // 4)
+        tile_base += 48 * tiles + 0x100
+        hdr_base += tiles + 0x40
+
+    case.set_header(0, 0, 0, 0)
+    case.set_header(0, 7, 11, 0)
+    for ref, code in ((1, model.SLVERR), (2, model.DECERR)):
+        first = case.header_address(ref, 0, 0)
+        last = case.header_address(ref, 11, 23)
+        for beat in range(first >> 4, (last >> 4) + 1):
+            case.memory.responses[beat] = code
+    for ty in range(24):
+        for tx in range(12):
+            case.set_header(3, tx, ty, 0 if case.rng.random() < 0.5 else case.rng.randint(4, 255))
+
+    # Valid blocks of reference 0 keep clear of its corner tiles
+    def valid_blocks(count):
+        for _ in range(count):
+            case.block(8 * case.rng.randint(1, 5), 8 * case.rng.randint(1, 3), case.rng.randint(-16, 16),
+                       case.rng.randint(-16, 16), 0, case.rng.randint(0, 1))
+
+    # Footprints clamped to one corner tile
+    valid_blocks(4)
+    case.block(16, 16, -(1 << 17), -(1 << 17), 0)
+    valid_blocks(2)
+    case.block(24, 24, (1 << 17) - 1, (1 << 17) - 1, 0)
+    random_block(case, 4, spread=16)
+
+    # Twelve footprints of seven tile rows in a row, none with a tile to read,
+    # more than the window buffer slots and the header store can hold
+    for index in range(12):
+        ref = 1 + index % 3
+        snapshot = case.registers.snapshot(ref)
+        while True:
+            org_x, blk_x = split_position(8 * case.rng.randint(0, 5))
+            org_y, blk_y = split_position(8 * case.rng.randint(0, 5))
+            command = Command(org_x, org_y, blk_x, blk_y, case.rng.randint(-64, 64), case.rng.randint(-64, 64), ref)
+            tx0, tx1, ty0, ty1 = model.footprint(snapshot, *model.command_positions(snapshot, command))
+            if ty1 - ty0 + 1 == 7 and tx1 - tx0 >= 2:
+                break
+        case.command(org_x, org_y, blk_x, blk_y, command.mv_x, command.mv_y, ref)
+
+    # Valid blocks after them on other references
+    for index in range(8):
+        if index % 2:
+            random_block(case, 4, spread=16)
+        else:
+            valid_blocks(1)
     return case
 
 
@@ -560,7 +700,7 @@ def case_workload(name, seed, ratio, size):
 def all_cases():
     return [
         case_basic(), case_random(), case_ratios(), case_edges(), case_malformed(),
-        case_clamp(), case_checker(), case_store(),
+        case_clamp(), case_checker(), case_store(), case_pblock(), case_badfoot(),
         case_workload("workload_1to1", 808, 16384, (192, 128)),
         case_workload("workload_2to1", 909, 32768, (384, 256)),
     ]
@@ -583,25 +723,49 @@ def self_check():
     rows = model.REGULAR + model.DOWN_1P5 + model.DOWN_2 + [model.HALF_SAMPLE]
     expect("coefficient rows summing to 64", sum(sum(row) == 64 for row in rows), len(rows))
 
-    # Unscaled positions reduce to (x << 4) + mv + (l << 4)
+    # Command word fields at the bits of the interface table
+    layout = [
+        ("org_x", 10, 0, (2047, 0, 0, 0, 0, 0, 0)), ("org_y", 21, 11, (0, 2047, 0, 0, 0, 0, 0)),
+        ("blk_x", 25, 22, (0, 0, 15, 0, 0, 0, 0)), ("blk_y", 29, 26, (0, 0, 0, 15, 0, 0, 0)),
+        ("mv_x", 47, 30, (0, 0, 0, 0, -1, 0, 0)), ("mv_y", 65, 48, (0, 0, 0, 0, 0, -1, 0)),
+        ("ref_idx", 69, 66, (0, 0, 0, 0, 0, 0, 15)), ("hpel_if", 70, 70, (0, 0, 0, 0, 0, 0, 0, 1)),
+        ("tag", 71, 71, (0, 0, 0, 0, 0, 0, 0, 0, 1)),
+    ]
+    for name, high, low, fields in layout:
+        expect("cmd_data[%d:%d] %s all ones" % (high, low, name), "%018x" % Command(*fields).encode(),
+               "%018x" % ((1 << high + 1) - (1 << low)))
+
+    # Unscaled positions reduce to ((xSb + xL) << 4) + mv + (l << 4)
     rng = random.Random(1)
     mismatches = 0
     for _ in range(2000):
-        block = rng.randint(0, 8191)
+        origin = 4 * rng.randint(0, 2047)
+        first = 8 * rng.randint(0, 15)
         mv = rng.randint(-(1 << 17), (1 << 17) - 1)
         offset = rng.randint(-64, 64)
-        columns = model.positions(block, offset, mv, 16384, offset)
+        columns = model.positions(origin, first, offset, mv, 16384, offset)
         for l, (integer, frac) in enumerate(columns):
-            if 16 * integer + frac != (block << 4) + mv + (l << 4):
+            if 16 * integer + frac != ((origin + first) << 4) + mv + (l << 4):
                 mismatches += 1
     expect("unscaled positions off the plain formula", mismatches, 0)
 
     # Scaled positions worked by hand
     expect("ratio 2, x 16, mv 0: columns 0 and 1",
-           model.positions(16, 0, 0, 32768, 0)[:2], [(32, 0), (34, 0)])
-    expect("ratio 1.25, x 0, mv -1: column 0", model.positions(0, 0, -1, 20480, 0)[0], (-1, 15))
+           model.positions(16, 0, 0, 0, 32768, 0)[:2], [(32, 0), (34, 0)])
+    expect("ratio 2, origin 0, offset 16: columns 0 and 1",
+           model.positions(0, 16, 0, 0, 32768, 0)[:2], [(32, 0), (34, 0)])
+    expect("ratio 1.25, x 0, mv -1: column 0", model.positions(0, 0, 0, -1, 20480, 0)[0], (-1, 15))
     expect("ratio 1.25, x 0, mv 0: phases of columns 0 to 3",
-           [frac for _, frac in model.positions(0, 0, 0, 20480, 0)[:4]], [0, 4, 8, 12])
+           [frac for _, frac in model.positions(0, 0, 0, 0, 20480, 0)[:4]], [0, 4, 8, 12])
+
+    # Prediction block origin at ratio 21,845, column 56 of a 64x64 block (DR-18)
+    registers = Registers()
+    registers.write(ref_reg(0, model.REF_RATIO), 21845 | 21845 << 16)
+    snapshot = registers.snapshot(0)
+    integer, frac = model.command_positions(snapshot, Command(0, 0, 7, 0, 0, 0, 0))[0][0]
+    expect("ratio 21,845, xSb 0, xL 56: 1/16 position and phase", (16 * integer + frac, frac), (1194, 10))
+    integer, frac = model.command_positions(snapshot, Command(14, 0, 0, 0, 0, 0, 0))[0][0]
+    expect("ratio 21,845, xSb 56 (old reading): position and phase", (16 * integer + frac, frac), (1195, 11))
 
     # Lone bright sample at half-sample phase (DR-4)
     window = [[0] * 8 for _ in range(8)]

@@ -231,42 +231,63 @@ class Reference:
 # ==============================================================================
 
 class Command:
-    def __init__(self, pos_x, pos_y, mv_x, mv_y, ref, hpel=0, tag=0):
-        self.pos_x = pos_x
-        self.pos_y = pos_y
+    """An 8x8 block at 8 (blk_x, blk_y) inside a prediction block at 4 (org_x, org_y)."""
+
+    def __init__(self, org_x, org_y, blk_x, blk_y, mv_x, mv_y, ref, hpel=0, tag=0):
+        assert 0 <= org_x < 1 << 11 and 0 <= org_y < 1 << 11
+        assert 0 <= blk_x < 1 << 4 and 0 <= blk_y < 1 << 4
+        assert -(1 << 17) <= mv_x < 1 << 17 and -(1 << 17) <= mv_y < 1 << 17
+        assert 0 <= ref < 16 and hpel in (0, 1) and tag in (0, 1)
+        self.org_x = org_x
+        self.org_y = org_y
+        self.blk_x = blk_x
+        self.blk_y = blk_y
         self.mv_x = mv_x
         self.mv_y = mv_y
         self.ref = ref
         self.hpel = hpel
         self.tag = tag
 
-    def word(self):
-        assert 0 <= self.pos_x < 1 << 13 and 0 <= self.pos_y < 1 << 13
-        assert -(1 << 17) <= self.mv_x < 1 << 17 and -(1 << 17) <= self.mv_y < 1 << 17
-        return (self.pos_x
-                | self.pos_y << 13
-                | (self.mv_x & 0x3FFFF) << 26
-                | (self.mv_y & 0x3FFFF) << 44
-                | (self.ref & 0xF) << 62
-                | (self.hpel & 1) << 66
-                | (self.tag & 0x1F) << 67)
+    def encode(self):
+        return (self.org_x
+                | self.org_y << 11
+                | self.blk_x << 22
+                | self.blk_y << 26
+                | (self.mv_x & 0x3FFFF) << 30
+                | (self.mv_y & 0x3FFFF) << 48
+                | self.ref << 66
+                | self.hpel << 70
+                | self.tag << 71)
 
 
 # ==============================================================================
 # Positions
 # ==============================================================================
 
-def positions(block, cur_offset, mv, ratio, ref_offset):
-    """Integer sample and phase of the eight output columns (or rows)."""
-    ref_block = (((block - cur_offset) << 4) + mv) * ratio
+def positions(origin, first, cur_offset, mv, ratio, ref_offset):
+    """Integer sample and phase of the eight output columns (or rows).
+
+    origin is the prediction block's xSb and first the xL of the block's
+    column 0, so column i is scaled at xL = first + i from that origin.
+    """
+    ref_block = (((origin - cur_offset) << 4) + mv) * ratio
     magnitude = (abs(ref_block) + 128) >> 8
     start = (-magnitude if ref_block < 0 else magnitude) + (ref_offset << 10) + 32
     step = (ratio + 8) >> 4
     result = []
     for index in range(8):
-        position = (start + index * step) >> 6
+        position = (start + (first + index) * step) >> 6
         result.append((position >> 4, position & 15))
     return result
+
+
+def command_positions(ref, command):
+    """Columns and rows of a command, each a list of (integer, phase)."""
+    columns = positions(4 * command.org_x, 8 * command.blk_x, ref.cur_left, command.mv_x,
+                        ref.ratio_x, ref.ref_left)
+    rows = positions(4 * command.org_y, 8 * command.blk_y, ref.cur_top, command.mv_y,
+                     ref.ratio_y, ref.ref_top)
+    return columns, rows
 
 
 def clip(value, low, high):
@@ -463,8 +484,7 @@ def run_command(registers, memory, command):
     ref = registers.snapshot(command.ref)
     result = Result()
 
-    columns = positions(command.pos_x, ref.cur_left, command.mv_x, ref.ratio_x, ref.ref_left)
-    rows = positions(command.pos_y, ref.cur_top, command.mv_y, ref.ratio_y, ref.ref_top)
+    columns, rows = command_positions(ref, command)
     tx0, tx1, ty0, ty1 = footprint(ref, columns, rows)
     assert tx1 - tx0 < 4 and ty1 - ty0 < 7
     across = ref.tiles_across
