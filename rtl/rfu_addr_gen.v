@@ -11,12 +11,14 @@ module rfu_addr_gen (
     // context stream
     input  wire         ctx_valid,
     output reg          ctx_ready,
-    input  wire [12:0]  ctx_pos_x,
-    input  wire [12:0]  ctx_pos_y,
+    input  wire [10:0]  ctx_org_x,
+    input  wire [10:0]  ctx_org_y,
+    input  wire [3:0]   ctx_blk_x,
+    input  wire [3:0]   ctx_blk_y,
     input  wire [17:0]  ctx_mv_x,
     input  wire [17:0]  ctx_mv_y,
     input  wire         ctx_hpel,
-    input  wire [4:0]   ctx_tag,
+    input  wire         ctx_tag,
     input  wire [27:0]  ctx_tile_base,
     input  wire [31:0]  ctx_hdr_base,
     input  wire [15:0]  ctx_width,
@@ -54,7 +56,7 @@ module rfu_addr_gen (
     output reg          job_valid,
     input  wire         job_ready,
     output reg  [1:0]   job_slot,
-    output reg  [4:0]   job_tag,
+    output reg          job_tag,
     output reg          job_hpel,
     output reg  [31:0]  job_ax,
     output reg  [11:0]  job_sx,
@@ -79,7 +81,7 @@ module rfu_addr_gen (
     localparam [2:0] CMD_LAST  = 3'd4;
     localparam       CMD_CODES = 8;
     localparam       HDR_ROWS  = 16;
-    localparam       JOB_W     = 138;
+    localparam       JOB_W     = 134;
     localparam       FOOT_W    = 92;
 
     // entry states, in the order a command passes through them
@@ -211,22 +213,22 @@ module rfu_addr_gen (
     wire [1:0]  gen_state   = state_flat[2*gen_ptr +: 2];
     wire [1:0]  job_state   = state_flat[2*job_ptr +: 2];
 
-    wire [13:0] hdr_span_in   = job_flat[JOB_W*hdr_ptr + 124 +: 14];
+    wire [13:0] hdr_span_in   = job_flat[JOB_W*hdr_ptr + 120 +: 14];
     wire [1:0]  hdr_nxm1_in   = foot_flat[FOOT_W*hdr_ptr + 13 +: 2];
     wire [2:0]  hdr_nym1_in   = foot_flat[FOOT_W*hdr_ptr + 29 +: 3];
     wire [31:0] hdr_addr_in   = foot_flat[FOOT_W*hdr_ptr + 32 +: 32];
 
-    wire [3:0]  hw_span       = job_flat[JOB_W*hw_ptr + 124 +: 4];
+    wire [3:0]  hw_span       = job_flat[JOB_W*hw_ptr + 120 +: 4];
     wire [1:0]  hw_nxm1       = foot_flat[FOOT_W*hw_ptr + 13 +: 2];
     wire [2:0]  hw_nym1       = foot_flat[FOOT_W*hw_ptr + 29 +: 3];
     wire [3:0]  hw_base       = foot_flat[FOOT_W*hw_ptr + 32 +: 4];
 
-    wire [13:0] gen_span_in   = job_flat[JOB_W*gen_ptr + 124 +: 14];
+    wire [13:0] gen_span_in   = job_flat[JOB_W*gen_ptr + 120 +: 14];
     wire [1:0]  gen_nxm1_in   = foot_flat[FOOT_W*gen_ptr + 13 +: 2];
     wire [2:0]  gen_nym1_in   = foot_flat[FOOT_W*gen_ptr + 29 +: 3];
     wire [27:0] gen_addr_in   = foot_flat[FOOT_W*gen_ptr + 64 +: 28];
 
-    wire [123:0] job_fields   = job_flat[JOB_W*job_ptr +: 124];
+    wire [119:0] job_fields   = job_flat[JOB_W*job_ptr +: 120];
     wire [12:0]  job_tx0      = foot_flat[FOOT_W*job_ptr +: 13];
     wire [13:0]  job_ty0      = foot_flat[FOOT_W*job_ptr + 15 +: 14];
     wire [1:0]   job_slot_in  = slot_flat[2*job_ptr +: 2];
@@ -239,11 +241,17 @@ module rfu_addr_gen (
     reg  [20:0] mult_x;
     reg  [20:0] mult_y;
     reg  [13:0] span;
+    reg  [11:0] step_x;
+    reg  [11:0] step_y;
+    reg  [3:0]  block_x;
+    reg  [3:0]  block_y;
     reg  [22:0] triple_x;
     reg  [22:0] triple_y;
     reg  [15:0] span3;
     reg  [14:0] step7_x;
     reg  [14:0] step7_y;
+    reg  [25:0] round_high_x;
+    reg  [25:0] round_high_y;
     reg  [36:0] acc_x;
     reg  [36:0] acc_y;
     reg  [18:0] end_x;
@@ -257,9 +265,9 @@ module rfu_addr_gen (
 
     wire pos_start = (pos_step == P_IDLE) & ctx_valid & (alloc_state == ST_FREE);
 
-    // block origin in 1/16 samples relative to the scaling window
-    wire [16:0] offset_x = {4'b0000, ctx_pos_x} - {ctx_cur_win_left[15], ctx_cur_win_left};
-    wire [16:0] offset_y = {4'b0000, ctx_pos_y} - {ctx_cur_win_top[15], ctx_cur_win_top};
+    // prediction block origin in 1/16 samples relative to the scaling window
+    wire [16:0] offset_x = {4'b0000, ctx_org_x, 2'b00} - {ctx_cur_win_left[15], ctx_cur_win_left};
+    wire [16:0] offset_y = {4'b0000, ctx_org_y, 2'b00} - {ctx_cur_win_top[15], ctx_cur_win_top};
     wire [20:0] origin_x = {offset_x, 4'b0000} + {{3{ctx_mv_x[17]}}, ctx_mv_x};
     wire [20:0] origin_y = {offset_y, 4'b0000} + {{3{ctx_mv_y[17]}}, ctx_mv_y};
 
@@ -268,8 +276,8 @@ module rfu_addr_gen (
     wire [15:0] y_max    = ctx_height - 16'd1;
 
     // S = (R + 8) >> 4 and 7S
-    wire [11:0] step_x   = ctx_ratio_x[15:4] + {11'd0, ctx_ratio_x[3]};
-    wire [11:0] step_y   = ctx_ratio_y[15:4] + {11'd0, ctx_ratio_y[3]};
+    wire [11:0] step_x_in = ctx_ratio_x[15:4] + {11'd0, ctx_ratio_x[3]};
+    wire [11:0] step_y_in = ctx_ratio_y[15:4] + {11'd0, ctx_ratio_y[3]};
 
     wire [1:0]  set_x    = (ctx_ratio_x > 16'd28672) ? 2'd2 : ((ctx_ratio_x > 16'd20480) ? 2'd1 : 2'd0);
     wire [1:0]  set_y    = (ctx_ratio_y > 16'd28672) ? 2'd2 : ((ctx_ratio_y > 16'd20480) ? 2'd1 : 2'd0);
@@ -293,9 +301,13 @@ module rfu_addr_gen (
     );
 
     always @(posedge clk_pos_in) begin
-        mult_x <= origin_x;
-        mult_y <= origin_y;
-        span   <= span_in;
+        mult_x  <= origin_x;
+        mult_y  <= origin_y;
+        span    <= span_in;
+        step_x  <= step_x_in;
+        step_y  <= step_y_in;
+        block_x <= ctx_blk_x;
+        block_y <= ctx_blk_y;
     end
 
     always @(posedge clk_pos_triple) begin
@@ -337,10 +349,18 @@ module rfu_addr_gen (
         endcase
     end
 
-    // Rounding and the window offset fold into one constant before the
-    // shift by 8: (p + 128 - (p < 0) + (L << 18) + 8192) >> 8.
-    wire [36:0] round_x = {{3{ctx_ref_win_left[15]}}, ctx_ref_win_left, (mult_x[20] ? 18'd8319 : 18'd8320)};
-    wire [36:0] round_y = {{3{ctx_ref_win_top[15]}}, ctx_ref_win_top, (mult_y[20] ? 18'd8319 : 18'd8320)};
+    // Rounding, the window offset and the block's offset B inside the
+    // prediction block fold into one constant before the shift by 8:
+    // (p + 128 - (p < 0) + (L << 18) + (8 B S << 8) + 8192) >> 8.
+    // B S builds up over the last four multiply steps, one bit of B a step.
+    // It joins after the rounding because the standard rounds only the
+    // scaled origin.
+    wire [1:0]  block_bit   = pos_digit[1:0];
+    wire [15:0] block_add_x = (~pos_digit[2] & block_x[block_bit]) ? ({4'd0, step_x} << block_bit) : 16'd0;
+    wire [15:0] block_add_y = (~pos_digit[2] & block_y[block_bit]) ? ({4'd0, step_y} << block_bit) : 16'd0;
+
+    wire [36:0] round_x = {round_high_x, (mult_x[20] ? 11'd127 : 11'd128)};
+    wire [36:0] round_y = {round_high_y, (mult_y[20] ? 11'd127 : 11'd128)};
 
     wire        step_round = (pos_step == P_ROUND);
     wire        step_index = (pos_step == P_INDEX);
@@ -438,10 +458,18 @@ module rfu_addr_gen (
     always @(posedge clk) begin
         case (pos_step)
             P_TRIPLE: begin
-                acc_x <= 37'd0;
-                acc_y <= 37'd0;
+                acc_x        <= 37'd0;
+                acc_y        <= 37'd0;
+                round_high_x <= {{3{ctx_ref_win_left[15]}}, ctx_ref_win_left, 7'd4};
+                round_high_y <= {{3{ctx_ref_win_top[15]}}, ctx_ref_win_top, 7'd4};
             end
-            P_MUL, P_ROUND: begin
+            P_MUL: begin
+                acc_x        <= sum_x;
+                acc_y        <= sum_y;
+                round_high_x <= round_high_x + {10'd0, block_add_x};
+                round_high_y <= round_high_y + {10'd0, block_add_y};
+            end
+            P_ROUND: begin
                 acc_x <= sum_x;
                 acc_y <= sum_y;
             end
@@ -831,10 +859,10 @@ module rfu_addr_gen (
         job_sy    <= job_fields[81:70];
         job_set_x <= job_fields[83:82];
         job_set_y <= job_fields[85:84];
-        job_tag   <= job_fields[90:86];
-        job_hpel  <= job_fields[91];
-        job_xmax  <= job_fields[107:92];
-        job_ymax  <= job_fields[123:108];
+        job_tag   <= job_fields[86];
+        job_hpel  <= job_fields[87];
+        job_xmax  <= job_fields[103:88];
+        job_ymax  <= job_fields[119:104];
         job_x0    <= {job_tx0, 3'b000};
         job_y0    <= {job_ty0, 2'b00};
     end

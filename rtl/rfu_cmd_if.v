@@ -30,12 +30,14 @@ module rfu_cmd_if (
     // context stream
     output reg            ctx_valid,
     input  wire           ctx_ready,
-    output wire [12:0]    ctx_pos_x,
-    output wire [12:0]    ctx_pos_y,
+    output wire [10:0]    ctx_org_x,
+    output wire [10:0]    ctx_org_y,
+    output wire [3:0]     ctx_blk_x,
+    output wire [3:0]     ctx_blk_y,
     output wire [17:0]    ctx_mv_x,
     output wire [17:0]    ctx_mv_y,
     output wire           ctx_hpel,
-    output wire [4:0]     ctx_tag,
+    output wire           ctx_tag,
     output wire [27:0]    ctx_tile_base,
     output wire [31:0]    ctx_hdr_base,
     output wire [15:0]    ctx_width,
@@ -99,7 +101,7 @@ module rfu_cmd_if (
     //==========================================================================
     // The command input arrives late in the cycle, so the reference index is
     // decoded to one-hot and every field is a flat AND-OR of 16 terms.
-    wire [3:0] ref_index = cmd_data[65:62];
+    wire [3:0] ref_index = cmd_data[69:66];
 
     reg [15:0] ref_onehot;
     reg [27:0] snapshot_tile_base;
@@ -146,8 +148,8 @@ module rfu_cmd_if (
         snapshot_width,
         snapshot_hdr_base,
         snapshot_tile_base,
-        cmd_data[71:66],
-        cmd_data[61:0]
+        cmd_data[71:70],
+        cmd_data[65:0]
     };
 
     //==========================================================================
@@ -188,12 +190,14 @@ module rfu_cmd_if (
         end
     end
 
-    assign ctx_pos_x        = head[12:0];
-    assign ctx_pos_y        = head[25:13];
-    assign ctx_mv_x         = head[43:26];
-    assign ctx_mv_y         = head[61:44];
-    assign ctx_hpel         = head[62];
-    assign ctx_tag          = head[67:63];
+    assign ctx_org_x        = head[10:0];
+    assign ctx_org_y        = head[21:11];
+    assign ctx_blk_x        = head[25:22];
+    assign ctx_blk_y        = head[29:26];
+    assign ctx_mv_x         = head[47:30];
+    assign ctx_mv_y         = head[65:48];
+    assign ctx_hpel         = head[66];
+    assign ctx_tag          = head[67];
     assign ctx_tile_base    = head[95:68];
     assign ctx_hdr_base     = head[127:96];
     assign ctx_width        = head[143:128];

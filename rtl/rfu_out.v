@@ -16,14 +16,14 @@ module rfu_out #(
     input  wire [16*FILTER_LANES-1:0] res_data,
     input  wire [1:0]                 res_group,
     input  wire [2:0]                 res_row,
-    input  wire [4:0]                 res_tag,
+    input  wire                       res_tag,
 
     // prediction samples
     output reg                        pred_valid,
     input  wire                       pred_ready,
     output reg  [63:0]                pred_data,
     output reg                        pred_last,
-    output reg  [4:0]                 pred_tag
+    output reg                        pred_tag
 );
 
     // group that completes columns 0 to 3, and the one that completes 4 to 7
@@ -73,14 +73,14 @@ module rfu_out #(
         end
     endgenerate
 
-    wire [69:0] beat = {res_tag,
+    wire [65:0] beat = {res_tag,
                         beat_high & (res_row == 3'd7),
                         beat_high ? row_cols[127:64] : row_cols[63:0]};
 
     //--------------------------------------------------------------------------
     // Skid buffer
     //--------------------------------------------------------------------------
-    wire [139:0] skid;
+    wire [131:0] skid;
     reg  [1:0]  skid_count;
     reg         skid_wr;
     reg         skid_rd;
@@ -94,7 +94,7 @@ module rfu_out #(
     genvar e;
     generate
         for (e = 0; e < 2; e = e + 1) begin : g_skid
-            reg  [69:0] entry;
+            reg  [65:0] entry;
             wire        skid_clk;
 
             rfu_clk_gate u_gate (
@@ -108,7 +108,7 @@ module rfu_out #(
                 entry <= beat;
             end
 
-            assign skid[70*e +: 70] = entry;
+            assign skid[66*e +: 66] = entry;
         end
     endgenerate
 
@@ -133,7 +133,7 @@ module rfu_out #(
     // Output register
     //--------------------------------------------------------------------------
     // pred_ready drives the load enable directly, without a register.
-    wire [69:0] out_next = skid_empty ? beat : skid[70*skid_rd +: 70];
+    wire [65:0] out_next = skid_empty ? beat : skid[66*skid_rd +: 66];
     wire        out_load = load_skid | load_beat;
     wire        out_clk;
 
@@ -145,7 +145,7 @@ module rfu_out #(
     );
 
     always @(posedge out_clk) begin
-        pred_tag  <= out_next[69:65];
+        pred_tag  <= out_next[65];
         pred_data <= out_next[63:0];
     end
 

@@ -15,7 +15,7 @@ module rfu_rd_sched #(
   input  wire                         job_valid,
   output wire                         job_ready,
   input  wire [1:0]                   job_slot,
-  input  wire [4:0]                   job_tag,
+  input  wire                         job_tag,
   input  wire                         job_hpel,
   input  wire [31:0]                  job_ax,
   input  wire [11:0]                  job_sx,
@@ -42,7 +42,7 @@ module rfu_rd_sched #(
   output reg  [8*4-1:0]               vjob_frac,
   output reg  [1:0]                   vjob_set,
   output reg                          vjob_hpel,
-  output reg  [4:0]                   vjob_tag,
+  output reg                          vjob_tag,
   input  wire                         hrow_free,
 
   output reg                          win_valid,
@@ -143,7 +143,7 @@ module rfu_rd_sched #(
   reg  [11:0] step_x;
   reg  [11:0] step_y;
   reg  [1:0]  setup_slot;
-  reg  [4:0]  setup_tag;
+  reg         setup_tag;
   reg         setup_hpel;
   reg  [1:0]  setup_set_x;
   reg  [1:0]  setup_set_y;

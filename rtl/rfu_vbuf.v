@@ -18,7 +18,7 @@ module rfu_vbuf #(
     input  wire [31:0]   vjob_frac,
     input  wire [1:0]    vjob_set,
     input  wire          vjob_hpel,
-    input  wire [4:0]    vjob_tag,
+    input  wire          vjob_tag,
 
     // horizontal rows and credit return
     input  wire          hrow_valid,
@@ -34,7 +34,7 @@ module rfu_vbuf #(
     output wire [3:0]    tap_frac,
     output wire [1:0]    tap_set,
     output wire          tap_hpel,
-    output wire [4:0]    tap_tag
+    output wire          tap_tag
 );
 
     localparam        GROUPS     = (8 + FILTER_LANES - 1) / FILTER_LANES;
@@ -47,7 +47,7 @@ module rfu_vbuf #(
     reg  [1:0]   job_count;
     reg          job_wr;
     reg          job_rd;
-    wire [143:0] job_entries;
+    wire [135:0] job_entries;
 
     wire job_push = vjob_valid & vjob_ready;
     wire job_pop;
@@ -55,7 +55,7 @@ module rfu_vbuf #(
     genvar e;
     generate
         for (e = 0; e < 2; e = e + 1) begin : g_job
-            reg  [71:0] entry;
+            reg  [67:0] entry;
             wire        job_clk;
 
             rfu_clk_gate u_gate (
@@ -69,7 +69,7 @@ module rfu_vbuf #(
                 entry <= {vjob_tag, vjob_hpel, vjob_set, vjob_frac, vjob_rel};
             end
 
-            assign job_entries[72*e +: 72] = entry;
+            assign job_entries[68*e +: 68] = entry;
         end
     endgenerate
 
@@ -90,7 +90,7 @@ module rfu_vbuf #(
     end
 
     wire        job_present = job_count != 2'd0;
-    wire [71:0] head        = job_rd ? job_entries[143:72] : job_entries[71:0];
+    wire [67:0] head        = job_rd ? job_entries[135:68] : job_entries[67:0];
     wire [31:0] head_rel    = head[31:0];
     wire [31:0] head_frac   = head[63:32];
 
@@ -235,7 +235,7 @@ module rfu_vbuf #(
     assign tap_frac = head_frac[4*phase_row +: 4];
     assign tap_set  = head[65:64];
     assign tap_hpel = head[66];
-    assign tap_tag  = head[71:67];
+    assign tap_tag  = head[67];
 
 endmodule
 

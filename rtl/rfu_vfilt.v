@@ -19,7 +19,7 @@ module rfu_vfilt #(
     input  wire [3:0]                 tap_frac,
     input  wire [1:0]                 tap_set,
     input  wire                       tap_hpel,
-    input  wire [4:0]                 tap_tag,
+    input  wire                       tap_tag,
 
     // filtered column group
     output reg                        res_valid,
@@ -27,7 +27,7 @@ module rfu_vfilt #(
     output reg  [16*FILTER_LANES-1:0] res_data,
     output reg  [1:0]                 res_group,
     output reg  [2:0]                 res_row,
-    output reg  [4:0]                 res_tag
+    output reg                        res_tag
 );
 
     localparam        GROUPS     = (8 + FILTER_LANES - 1) / FILTER_LANES;
@@ -81,7 +81,7 @@ module rfu_vfilt #(
     reg          product_valid;
     reg  [1:0]   product_group;
     reg  [2:0]   product_row;
-    reg  [4:0]   product_tag;
+    reg          product_tag;
     reg  [21:0]  product [0:8*FILTER_LANES-1];
 
     wire product_clk;

@@ -40,7 +40,7 @@ module tukuche_rfu #(
     input  wire         pred_ready,
     output wire [63:0]  pred_data,
     output wire         pred_last,
-    output wire [4:0]   pred_tag,
+    output wire         pred_tag,
 
     // AXI4-Lite configuration slave
     input  wire         s_axil_awvalid,
@@ -134,12 +134,14 @@ module tukuche_rfu #(
     //--------------------------------------------------------------------------
     wire           ctx_valid;
     wire           ctx_ready;
-    wire [12:0]    ctx_pos_x;
-    wire [12:0]    ctx_pos_y;
+    wire [10:0]    ctx_org_x;
+    wire [10:0]    ctx_org_y;
+    wire [3:0]     ctx_blk_x;
+    wire [3:0]     ctx_blk_y;
     wire [17:0]    ctx_mv_x;
     wire [17:0]    ctx_mv_y;
     wire           ctx_hpel;
-    wire [4:0]     ctx_tag;
+    wire           ctx_tag;
     wire [27:0]    ctx_tile_base;
     wire [31:0]    ctx_hdr_base;
     wire [15:0]    ctx_width;
@@ -172,8 +174,10 @@ module tukuche_rfu #(
         .ref_win_top      (ref_win_top),
         .ctx_valid        (ctx_valid),
         .ctx_ready        (ctx_ready),
-        .ctx_pos_x        (ctx_pos_x),
-        .ctx_pos_y        (ctx_pos_y),
+        .ctx_org_x        (ctx_org_x),
+        .ctx_org_y        (ctx_org_y),
+        .ctx_blk_x        (ctx_blk_x),
+        .ctx_blk_y        (ctx_blk_y),
         .ctx_mv_x         (ctx_mv_x),
         .ctx_mv_y         (ctx_mv_y),
         .ctx_hpel         (ctx_hpel),
@@ -217,7 +221,7 @@ module tukuche_rfu #(
     wire           job_valid;
     wire           job_ready;
     wire [1:0]     job_slot;
-    wire [4:0]     job_tag;
+    wire           job_tag;
     wire           job_hpel;
     wire [31:0]    job_ax;
     wire [11:0]    job_sx;
@@ -251,8 +255,10 @@ module tukuche_rfu #(
         .scan_en          (scan_en),
         .ctx_valid        (ctx_valid),
         .ctx_ready        (ctx_ready),
-        .ctx_pos_x        (ctx_pos_x),
-        .ctx_pos_y        (ctx_pos_y),
+        .ctx_org_x        (ctx_org_x),
+        .ctx_org_y        (ctx_org_y),
+        .ctx_blk_x        (ctx_blk_x),
+        .ctx_blk_y        (ctx_blk_y),
         .ctx_mv_x         (ctx_mv_x),
         .ctx_mv_y         (ctx_mv_y),
         .ctx_hpel         (ctx_hpel),
@@ -424,7 +430,7 @@ module tukuche_rfu #(
     wire [8*4-1:0]                vjob_frac;
     wire [1:0]                    vjob_set;
     wire                          vjob_hpel;
-    wire [4:0]                    vjob_tag;
+    wire                          vjob_tag;
     wire                          hrow_free;
     wire                          hrow_valid;
     wire [8*16-1:0]               hrow_data;
@@ -517,14 +523,14 @@ module tukuche_rfu #(
     wire [3:0]                    tap_frac;
     wire [1:0]                    tap_set;
     wire                          tap_hpel;
-    wire [4:0]                    tap_tag;
+    wire                          tap_tag;
 
     wire                          res_valid;
     wire                          res_ready;
     wire [16*FILTER_LANES-1:0]    res_data;
     wire [1:0]                    res_group;
     wire [2:0]                    res_row;
-    wire [4:0]                    res_tag;
+    wire                          res_tag;
 
     rfu_vbuf #(
         .FILTER_LANES (FILTER_LANES),
