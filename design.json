@@ -67,6 +67,7 @@
       "+test=backpressure +seed=5",
       "+test=resets",
       "+test=cfgphase",
+      "+test=acceptance",
       "+test=workload"
     ]
   },

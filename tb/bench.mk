@@ -5,7 +5,7 @@
 # Runs as the sign-off configuration lists them, commas between plusargs
 TB_RUNS      := test=basic test=random test=ratios test=edges test=malformed \
                 test=checker test=backpressure test=backpressure,seed=5 \
-                test=resets test=cfgphase test=workload
+                test=resets test=cfgphase test=acceptance test=workload
 TB_LANES     := 2 6
 TB_PERIOD    := 0.943
 
@@ -28,10 +28,12 @@ SIM_FOUR_STATE    ?= $(error SIM_FOUR_STATE is set in tools/tools.mk)
 # Verilator
 #------------------------------------------------------------------------------
 $(TB_BUILD)/verilator/Vtukuche_rfu_tb: $(TB_SOURCES) $(TB_MODELS) $(TB_RTL) rtl/files.f
+	@mkdir -p $(@D)
 	$(VERILATOR) $(TB_VERILATOR) --top-module tukuche_rfu_tb --Mdir $(@D) \
 	    -f rtl/files.f $(TB_MODELS) tb/tukuche_rfu_tb.sv -o $(@F)
 
 $(TB_BUILD)/lanes%/Vtukuche_rfu_lanes_tb: $(TB_SOURCES) $(TB_MODELS) $(TB_RTL) rtl/files.f
+	@mkdir -p $(@D)
 	$(VERILATOR) $(TB_VERILATOR) --top-module tukuche_rfu_lanes_tb -GLANES=$* --Mdir $(@D) \
 	    -f rtl/files.f $(TB_MODELS) tb/tukuche_rfu_lanes_tb.sv -o $(@F)
 

@@ -51,7 +51,7 @@ module reset_x_tb;
     logic          pred_ready = 1'bx;
     wire  [63:0]   pred_data;
     wire           pred_last;
-    wire  [4:0]    pred_tag;
+    wire           pred_tag;
 
     logic          s_axil_awvalid = 1'bx;
     wire           s_axil_awready;
@@ -327,10 +327,11 @@ module reset_x_tb;
     int beats_received = 0;
     bit commands_on = 1'b0;
 
-    // Block at (16 + 8 n, 16), zero motion vector, reference 0, tag n
+    // Block n of a prediction block at (16, 16): column offset n, zero
+    // motion vector, reference 0, tag n mod 2
     function automatic logic [71:0] command_word(int index);
-        logic [12:0] position_x = 13'(16 + 8 * index);
-        return {5'(index), 1'b0, 4'd0, 18'd0, 18'd0, 13'd16, position_x};
+        logic [3:0] block_x = 4'(index);
+        return {1'(index), 1'b0, 4'd0, 18'd0, 18'd0, 4'd0, block_x, 11'd4, 11'd4};
     endfunction
 
     bit command_taken = 1'b0;

@@ -33,7 +33,7 @@ module scan_shift_tb;
     wire           pred_valid;
     wire  [63:0]   pred_data;
     wire           pred_last;
-    wire  [4:0]    pred_tag;
+    wire           pred_tag;
     wire           s_axil_awready;
     wire           s_axil_wready;
     wire           s_axil_bvalid;

@@ -64,7 +64,7 @@ wire           pred_valid;
 logic          pred_ready;
 wire  [63:0]   pred_data;
 wire           pred_last;
-wire  [4:0]    pred_tag;
+wire           pred_tag;
 
 logic          s_axil_awvalid;
 wire           s_axil_awready;
@@ -282,6 +282,13 @@ task automatic load_case(string name);
         response_of[{2'b00, case_responses[i][29:0]}] = case_responses[i][31:30];
     for (int i = 0; i < MAX_COMMANDS; i++)
         unchecked_command[i] = 1'b0;
+
+    // A case in another command layout fails here, ahead of any traffic
+    for (int i = 0; i < command_count; i++)
+        if (command_tag(i) !== 1'(i)) begin
+            report_fatal($sformatf("%s: command %0d has tag %b, expected %0d", name, i, command_tag(i), i % 2));
+            break;
+        end
     $display("case %s: %0d commands, %0d register writes, %0d bursts, %0d error beats",
              name, command_count, register_count, read_count, response_count);
 endtask
@@ -290,8 +297,16 @@ function automatic logic [31:0] case_status_value();
     return case_status[1];
 endfunction
 
-function automatic logic [4:0] command_tag(int index);
-    return case_commands[index + 1][71:67];
+// Command word fields used by the testbench
+localparam int COMMAND_REFERENCE = 66;
+localparam int COMMAND_TAG       = 71;
+
+function automatic logic command_tag(int index);
+    return case_commands[index + 1][COMMAND_TAG];
+endfunction
+
+function automatic logic [3:0] command_reference(int index);
+    return case_commands[index + 1][COMMAND_REFERENCE +: 4];
 endfunction
 
 //------------------------------------------------------------------------------
@@ -374,6 +389,7 @@ endfunction
 // compile.
 bit          lite_random       = 1'b0;
 bit          write_active      = 1'b0;
+int          address_taken_cycle = 0;
 logic [11:0] write_address     = '0;
 logic [31:0] write_result      = '0;
 
@@ -465,6 +481,7 @@ initial begin : write_server
                     if (waited > LITE_TIMEOUT)
                         report_fatal($sformatf("AXI4-Lite write address 0x%03h never accepted", address));
                 end while (!s_axil_awready);
+                address_taken_cycle = core_cycle;
                 settle();
                 s_axil_awvalid = 1'b0;
             end
@@ -778,15 +795,28 @@ end
 // Command driver and block checker
 //------------------------------------------------------------------------------
 int driver_queue [$];
+
+// Register slot rotation: command n, counted from rotation_base, is sent with
+// reference index n mod 16, and is offered only once the testbench has
+// written its reference into that slot.
+bit slot_rotation    = 1'b0;
+int rotation_base    = 0;
+int slot_prepared    = -1;
+
 int reference_map [16];
 bit driver_hold      = 1'b1;
 bit driver_gaps      = 1'b0;
 int driver_alignment = -1;
 
 int accepted_index [$];
+int accepted_at    [$];
 int accepted_total   = 0;
 int accepted_cycle   = 0;
 int lost_total       = 0;
+int in_flight_peak   = 0;
+bit ready_check_due  = 1'b0;
+bit full_after_acceptance [int];
+int acceptance_cycle_of   [int];
 int output_beat      = 0;
 int blocks_total     = 0;
 int block_done_cycle [$];
@@ -817,6 +847,7 @@ function automatic void check_beat();
     output_beat++;
     if (output_beat == 16) begin
         void'(accepted_index.pop_front());
+        void'(accepted_at.pop_front());
         block_done_cycle.push_back(core_cycle);
         blocks_total++;
         output_beat = 0;
@@ -829,25 +860,37 @@ always @(posedge clk_core) begin : command_driver
     if (!rst_core_n) begin
         lost_total = lost_total + accepted_index.size();
         accepted_index.delete();
+        accepted_at.delete();
         output_beat = 0;
     end
     else begin
+        if (ready_check_due)
+            full_after_acceptance[accepted_total - 1] = cmd_valid && !cmd_ready;
         if (pred_valid && pred_ready)
             check_beat();
         if (cmd_valid && cmd_ready) begin
             accepted = 1'b1;
             accepted_index.push_back(driver_queue[0]);
+            accepted_at.push_back(core_cycle);
+            acceptance_cycle_of[accepted_total] = core_cycle;
             accepted_total++;
             accepted_cycle = core_cycle;
             void'(driver_queue.pop_front());
+            if (accepted_index.size() > in_flight_peak)
+                in_flight_peak = accepted_index.size();
         end
     end
+    ready_check_due = accepted;
     if (!cmd_valid || accepted) begin
         if (!driver_hold && driver_queue.size() > 0 && !(driver_gaps && chance(30))
-            && (driver_alignment < 0 || cfg_edge(core_cycle) == driver_alignment[0])) begin
+            && (driver_alignment < 0 || cfg_edge(core_cycle) == driver_alignment[0])
+            && (!slot_rotation || accepted_total - rotation_base <= slot_prepared)) begin
             cmd_valid <= 1'b1;
             cmd_data  <= case_commands[driver_queue[0] + 1];
-            cmd_data[65:62] <= 4'(reference_map[case_commands[driver_queue[0] + 1][65:62]]);
+            if (slot_rotation)
+                cmd_data[COMMAND_REFERENCE +: 4] <= 4'((accepted_total - rotation_base) % 16);
+            else
+                cmd_data[COMMAND_REFERENCE +: 4] <= 4'(reference_map[command_reference(driver_queue[0])]);
         end
         else begin
             cmd_valid <= 1'b0;
@@ -864,10 +907,17 @@ int pred_stall_length  = 0;
 int pred_stall_spread  = 0;
 int pred_stall_count   = 0;
 int pred_stall_now     = 0;
+int pred_release_beats = -1;
 
-// Every low stretch lasts the stall length plus a random part of the spread
+// Every low stretch lasts the stall length plus a random part of the spread.
+// A release count of 0 or more overrides the pattern and lets exactly that
+// many beats through.
 always @(posedge clk_core) begin : prediction_ready
-    if (pred_stall_period > 0) begin
+    if (pred_valid && pred_ready && pred_release_beats > 0)
+        pred_release_beats--;
+    if (pred_release_beats >= 0)
+        pred_ready <= pred_release_beats > 0;
+    else if (pred_stall_period > 0) begin
         pred_stall_count = (pred_stall_count + 1) % pred_stall_period;
         if (pred_stall_count == 0 || pred_stall_spread == 0)
             pred_stall_now = pred_stall_length + (pred_stall_spread > 0 ? random_range(0, pred_stall_spread) : 0);
@@ -889,7 +939,7 @@ logic        cfg_reset_seen_core = 1'b0;
 bit          address_held    = 1'b0;
 logic [51:0] address_saved   = '0;
 bit          beat_held       = 1'b0;
-logic [69:0] beat_saved      = '0;
+logic [65:0] beat_saved      = '0;
 
 always @(posedge clk_core) begin : core_port_rules
     // A write that sets ENABLE allows a command from the first core edge
@@ -994,16 +1044,25 @@ end
 int cycle_limit = 400000;
 int stall_count = 0;
 
+// A stall is a cycle in which blocks are owed, or a command is offered to an
+// enabled unit, and neither a beat is offered nor a command taken.
 always @(posedge clk_core) begin : watchdog
+    bit owed;
     if (core_cycle > cycle_limit)
         report_fatal($sformatf("watchdog: run passed %0d cycles", cycle_limit));
-    if (accepted_index.size() == 0 || (pred_valid && pred_ready) || (pred_valid && !pred_ready) || !rst_core_n)
+    owed = accepted_index.size() > 0 || (cmd_valid && !enable_needed);
+    if (!owed || pred_valid || (cmd_valid && cmd_ready) || !rst_core_n)
         stall_count = 0;
     else
         stall_count++;
-    if (stall_count > STALL_LIMIT)
-        report_fatal($sformatf("watchdog: %0d blocks outstanding and no beat for %0d cycles (bursts outstanding %0d, commands waiting %0d)",
-                               accepted_index.size(), STALL_LIMIT, burst_address.size(), driver_queue.size()));
+    if (stall_count > STALL_LIMIT) begin
+        if (accepted_index.size() > 0)
+            report_fatal($sformatf("watchdog: no beat and no command taken for %0d cycles with %0d blocks outstanding, the oldest command %0d accepted at cycle %0d (bursts outstanding %0d, commands waiting %0d)",
+                                   STALL_LIMIT, accepted_index.size(), accepted_index[0], accepted_at[0], burst_address.size(), driver_queue.size()));
+        else
+            report_fatal($sformatf("watchdog: command %0d offered for %0d cycles with no block outstanding and cmd_ready low (bursts outstanding %0d)",
+                                   driver_queue[0], STALL_LIMIT, burst_address.size()));
+    end
 end
 
 //------------------------------------------------------------------------------
@@ -1019,6 +1078,8 @@ task automatic set_quiet_ports();
     driver_gaps        = 1'b0;
     driver_alignment   = -1;
     lite_random        = 1'b0;
+    pred_release_beats = -1;
+    slot_rotation      = 1'b0;
 endtask
 
 task automatic full_reset();
@@ -1389,7 +1450,7 @@ task automatic test_configuration_change();
     wait_accepted(command_count / 2 + 1);
     pause_driver();
     index = accepted_total - 1;
-    reference = case_commands[index + 1][65:62];
+    reference = command_reference(index);
     base = 12'h100 + 12'(32 * reference);
     for (int field = 0; field < field_count; field++)
         saved[field] = register_shadow[reference_word(reference, field)];
@@ -1499,7 +1560,7 @@ task automatic test_reference_slots();
     for (int r = 0; r < reference_count; r++) begin
         ones = $countones(register_shadow[reference_word(r, 2)]) + $countones(register_shadow[reference_word(r, 3)]);
         for (int i = 0; i < command_count; i++)
-            if (case_commands[i + 1][65:62] == r[3:0] && ones > best) begin
+            if (command_reference(i) == r[3:0] && ones > best) begin
                 best   = ones;
                 source = r;
             end
@@ -1516,7 +1577,7 @@ task automatic test_reference_slots();
         sent = 0;
         for (int n = 0; n < command_count && sent < group_size; n++) begin
             index = (n + 3 * slot) % command_count;
-            if (case_commands[index + 1][65:62] == source[3:0]) begin
+            if (command_reference(index) == source[3:0]) begin
                 driver_queue.push_back(index);
                 sent++;
             end
@@ -1559,6 +1620,252 @@ task automatic test_cfgphase();
     test_event_alignment();
     test_control_alignment();
     lite_expect(ADDRESS_STATUS, case_status_value(), "STATUS at the end");
+endtask
+
+//------------------------------------------------------------------------------
+// Acceptance with every context occupied
+//------------------------------------------------------------------------------
+// pred_ready is held low so that the unit fills, and blocks are then let out
+// one at a time, so that each command is taken when a context frees while
+// the next one waits on the link. Every command has a register slot of its
+// own, and right after its acceptance that slot is overwritten with wrong
+// values, or rst_cfg_n is asserted alone. Every block must still match the
+// configuration that stood at its acceptance.
+localparam int ACCEPT_STEPS      = 24;
+localparam int ACCEPT_RESETS     = 4;
+localparam int ACCEPT_RESETS_MAX = 8;
+localparam int ACCEPT_QUIET      = 160;
+localparam int ACCEPT_WAIT       = 400;
+localparam int ACCEPT_RELEASES   = 12;
+localparam int ACCEPT_LOOKAHEAD  = 2;
+
+logic [31:0] case_reference [16][5];
+logic [31:0] case_window         = '0;
+int          accept_handled      = 0;
+bit          accept_reset_next   = 1'b0;
+bit          accept_reset_done   = 1'b0;
+int          accept_reset_index  = 0;
+bit          early_write [int];
+
+function automatic logic [11:0] slot_address(int slot, int field);
+    return 12'h100 + 12'(32 * slot) + 12'(4 * field);
+endfunction
+
+// Every wrong value is in range, so that no write sets a STATUS flag
+function automatic logic [31:0] wrong_value(int reference, int field);
+    logic [31:0] value;
+    value = case_reference[reference][field];
+    case (field)
+        0:       return value ^ 32'h0008_0000;
+        1:       return value ^ 32'h0004_0000;
+        2:       return {value[31:16] + 16'd64, value[15:0] + 16'd64};
+        3:       return {(value[31:16] == 16'h4000) ? 16'h8000 : 16'h4000, (value[15:0] == 16'h4000) ? 16'h8000 : 16'h4000};
+        default: return {value[31:16] + 16'd37, value[15:0] - 16'd29};
+    endcase
+endfunction
+
+task automatic prepare_slot(input int serial);
+    int reference;
+    reference = command_reference(serial);
+    for (int field = 0; field < field_count; field++)
+        lite_write(slot_address(serial % 16, field), case_reference[reference][field]);
+    if (serial > slot_prepared)
+        slot_prepared = serial;
+endtask
+
+// The first write starts at the edge after the acceptance, with a different
+// field first each time
+task automatic corrupt_slot(input int serial);
+    int reference;
+    int field;
+    int accepted_edge;
+    int first_cfg_edge;
+    reference = command_reference(serial);
+    accepted_edge = acceptance_cycle_of[rotation_base + serial];
+    first_cfg_edge = accepted_edge + (cfg_edge(accepted_edge + 1) ? 1 : 2);
+    for (int k = 0; k < field_count; k++) begin
+        field = (serial + k) % field_count;
+        lite_write(slot_address(serial % 16, field), wrong_value(reference, field));
+        if (k == 0)
+            early_write[serial] = address_taken_cycle == first_cfg_edge;
+    end
+endtask
+
+// Serves every acceptance in order: wrong values into its slot and the slot
+// of a later command prepared, or rst_cfg_n when one is asked for
+task automatic serve_acceptances(input int total);
+    int serial;
+    while (accept_handled < total) begin
+        wait (accepted_total - rotation_base > accept_handled);
+        serial = accept_handled;
+        accept_handled++;
+        if (accept_reset_next && accepted_total - rotation_base == accept_handled) begin
+            accept_reset_next = 1'b0;
+            settle();
+            rst_cfg_n = 1'b0;
+            repeat (2) @(posedge clk_cfg);
+            settle();
+            rst_cfg_n = 1'b1;
+            reset_shadow();
+            accept_reset_index = serial;
+            accept_reset_done  = 1'b1;
+        end
+        else begin
+            corrupt_slot(serial);
+            if (serial + ACCEPT_LOOKAHEAD < total)
+                prepare_slot(serial + ACCEPT_LOOKAHEAD);
+        end
+    end
+endtask
+
+// The unit counts as full once a command has waited on the link for a
+// while, with every acceptance served
+task automatic wait_full();
+    int quiet;
+    int count;
+    quiet = 0;
+    count = accepted_total;
+    while (quiet < ACCEPT_QUIET && driver_queue.size() > 0) begin
+        @(posedge clk_core);
+        if (accepted_total != count || !cmd_valid || writes_done != writes_asked
+            || accept_handled != accepted_total - rotation_base) begin
+            quiet = 0;
+            count = accepted_total;
+        end
+        else
+            quiet++;
+    end
+endtask
+
+// Blocks are let out one at a time until a command is taken
+task automatic step_one(input int step, input bit with_reset);
+    int taken_before;
+    int releases;
+    int waited;
+    taken_before = accepted_total;
+
+    // Alternate the edge that lets the block out, so that acceptances fall
+    // on both clk_core edges of a clk_cfg cycle
+    @(posedge clk_core);
+    if (cfg_edge(core_cycle) != step[0])
+        @(posedge clk_core);
+    settle();
+    accept_reset_done = 1'b0;
+    accept_reset_next = with_reset;
+    releases = 0;
+    while (with_reset ? !accept_reset_done : accepted_total == taken_before) begin
+        if (releases == ACCEPT_RELEASES) begin
+            report_fatal($sformatf("acceptance: no command taken after %0d blocks were let out one at a time", releases));
+            return;
+        end
+        pred_release_beats = 16;
+        releases++;
+        waited = 0;
+        while ((with_reset ? !accept_reset_done : accepted_total == taken_before) && waited < ACCEPT_WAIT) begin
+            @(posedge clk_core);
+            waited++;
+        end
+    end
+endtask
+
+task automatic test_acceptance();
+    int  total;
+    int  first_block;
+    int  stepped;
+    int  full;
+    int  early;
+    int  resets;
+    int  serial;
+    bit  aligned [2];
+    bit  was_full;
+    string edge_name;
+
+    full_reset();
+    load_case("random");
+    total = command_count;
+    for (int i = 1; i <= register_count; i++)
+        if (case_registers[i][43:34] != ADDRESS_CTRL[11:2])
+            lite_write(case_registers[i][43:32], case_registers[i][31:0]);
+    for (int r = 0; r < reference_count; r++)
+        for (int field = 0; field < field_count; field++)
+            case_reference[r][field] = register_shadow[reference_word(r, field)];
+    case_window = register_shadow[3];
+
+    rotation_base  = accepted_total;
+    accept_handled = 0;
+    slot_prepared  = -1;
+    slot_rotation  = 1'b1;
+    early_write.delete();
+    for (int n = 0; n < ACCEPT_LOOKAHEAD; n++)
+        prepare_slot(n);
+    arm_read_check();
+    first_block = blocks_total;
+    in_flight_peak = 0;
+    pred_release_beats = 0;
+    send_commands(0, total - 1);
+    lite_write(ADDRESS_CTRL, 32'd1);
+
+    stepped = 0;
+    full    = 0;
+    early   = 0;
+    resets  = 0;
+    aligned = '{1'b0, 1'b0};
+    fork
+        serve_acceptances(total);
+        begin
+            // Register writes right after each acceptance
+            wait_full();
+            for (int step = 0; step < ACCEPT_STEPS; step++) begin
+                step_one(step, 1'b0);
+                serial = accepted_total - rotation_base - 1;
+                wait_full();
+                was_full = full_after_acceptance[rotation_base + serial];
+                stepped++;
+                full += was_full;
+                early += was_full && early_write[serial];
+            end
+            $display("acceptance: %0d commands taken one at a time, %0d of them with the next one waiting and cmd_ready low, %0d of those with the first wrong write at the next clk_cfg edge",
+                     stepped, full, early);
+
+            // rst_cfg_n alone right after an acceptance, on both alignments
+            while ((resets < ACCEPT_RESETS || !(aligned[0] && aligned[1])) && resets < ACCEPT_RESETS_MAX) begin
+                step_one(resets, 1'b1);
+                serial = accept_reset_index;
+                aligned[cfg_edge(acceptance_cycle_of[rotation_base + serial])] = 1'b1;
+                resets++;
+                edge_name = "mid-cycle clk_core";
+                if (cfg_edge(acceptance_cycle_of[rotation_base + serial]))
+                    edge_name = "clk_cfg";
+                $display("acceptance: rst_cfg_n after command %0d, accepted on a %s edge, with %0d blocks in flight",
+                         serial, edge_name, accepted_index.size());
+                lite_expect(ADDRESS_CTRL, 32'd0, "CTRL after rst_cfg_n");
+                lite_expect(slot_address(serial % 16, 0), 32'd0, "REF_TILE after rst_cfg_n");
+                lite_expect(slot_address(serial % 16, 3), 32'h4000_4000, "REF_RATIO after rst_cfg_n");
+
+                // Three blocks finish while the registers hold their reset values
+                pred_release_beats = 48;
+                wait (pred_release_beats == 0);
+                lite_write(ADDRESS_CUR_WIN, case_window);
+                for (int n = 1; n <= ACCEPT_LOOKAHEAD; n++)
+                    if (serial + n < total)
+                        prepare_slot(serial + n);
+                lite_write(ADDRESS_CTRL, 32'd1);
+                wait_full();
+            end
+            if (!(aligned[0] && aligned[1]))
+                report_error($sformatf("acceptance: rst_cfg_n followed acceptances on one clk_core edge alignment only in %0d resets", resets));
+            pred_release_beats = -1;
+        end
+    join
+
+    wait_idle();
+    slot_rotation = 1'b0;
+    check_reads_complete();
+    check_final_status();
+    if (full < ACCEPT_STEPS / 2 || early < full)
+        report_error($sformatf("acceptance: of %0d stepped commands only %0d found the unit full and %0d of those met a write at the next clk_cfg edge",
+                               stepped, full, early));
+    $display("acceptance: %0d blocks, at most %0d in flight", blocks_total - first_block, in_flight_peak);
 endtask
 
 task automatic measure_workload(input string name, input string figure);
@@ -1630,25 +1937,27 @@ initial begin
     case (test_name)
         "basic":        cases = '{"basic"};
         "random":       cases = '{"random"};
-        "ratios":       cases = '{"ratios"};
+        "ratios":       cases = '{"ratios", "pblock"};
         "edges":        cases = '{"edges"};
-        "malformed":    cases = '{"malformed", "clamp"};
+        "malformed":    cases = '{"malformed", "clamp", "badfoot"};
         "checker":      cases = '{"checker"};
         "backpressure": test_backpressure();
         "resets":       test_resets();
         "cfgphase":     test_cfgphase();
         "workload":     test_workload();
+        "acceptance":   test_acceptance();
         default:        report_fatal($sformatf("unknown test %s", test_name));
     endcase
     driver_gaps = test_name == "random";
-    foreach (cases[i])
+    foreach (cases[i]) begin
         run_case(cases[i], cases[i] == "basic" || cases[i] == "clamp");
+        if (test_name == "checker" || test_name == "ratios" || test_name == "edges") begin
+            test_reversed_order();
+            check_final_status();
+        end
+    end
     if (test_name == "random") begin
         test_reference_slots();
-        check_final_status();
-    end
-    if (test_name == "checker" || test_name == "ratios" || test_name == "edges") begin
-        test_reversed_order();
         check_final_status();
     end
     if (test_name == "checker")
