@@ -25,7 +25,7 @@ RTL       := $(foreach file,$(RTL_NAMES),$(if $(wildcard rtl/$(file)),rtl/$(file
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/tukuche_rfu_func.sdc \
                constraints/tukuche_rfu_flow.sdc
 
-.PHONY: all ci cases model-check signoff synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
+.PHONY: all ci ci-rtl ci-layout cases model-check signoff power-sources power-sources-update synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
 all: detail
 
 include tools/tools.mk
@@ -185,8 +185,15 @@ clock-report: $(BUILD)/$(CLOCK_STAGE)/done
 ci-flow: stitch
 	$(MAKE) check-floorplan PLACED=stitch
 
+# The sign-off command's RTL checks and the layout run side by side, four
+# threads each.
 ci: model-check
+	$(MAKE) -j 2 --output-sync=target ci-rtl ci-layout
+
+ci-rtl:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
+
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/stitch/$(DESIGN).def -j $(THREADS) --out build/signoff/early
@@ -213,9 +220,19 @@ model-check:
 
 # Every stage to the GDS, the sign-off command on it, then the project's own
 # checks on the same layout. Open items stand in signoff/pending.
-signoff: $(BUILD)/final/done
+signoff: $(BUILD)/final/done power-sources
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN)
 	$(MAKE) checks CHECK_LAYOUT=$(BUILD)/final/$(DESIGN).def
+
+# The bump feed points follow the final M9 straps. The committed file must be
+# what the generator writes from this layout.
+power-sources: $(BUILD)/final/done
+	python3 -B scripts/power_sources.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/power.toml
+	cmp $(BUILD)/final/power.toml signoff/$(DESIGN).power.toml || \
+	    { echo "signoff/$(DESIGN).power.toml differs from the layout's straps: run make power-sources-update"; exit 1; }
+
+power-sources-update: $(BUILD)/final/done
+	python3 -B scripts/power_sources.py $(BUILD)/final/$(DESIGN).def signoff/$(DESIGN).power.toml
 
 include scripts/checks.mk
 

@@ -1,7 +1,7 @@
 # ==============================================================================
 # tukuche_rfu.toml : sign-off configuration of the block
 # ==============================================================================
-include = "signoff/tukuche_rfu.limits.toml"
+include = ["signoff/tukuche_rfu.limits.toml", "signoff/tukuche_rfu.power.toml"]
 design  = "design.json"
 
 [files]
