@@ -109,3 +109,37 @@ covers it.
      - The unit table left no room for implementation cells, and the channels neared 58% density.
      - Implementation cells are estimated beside the unit table, the write data is registered one stage back from the macro pins, and the placed total is reconciled through FILTER_LANES.
      - first synthesis and placement (section 7 of the specification)
+
+2. Second review
+================
+
+A second reading of the plan against the requirements worked the three cases
+below through it. The first was a fault of the plan and of the design built
+from it, and changed the command word after RTL freeze. The other two were
+faults of the plan that the design had avoided. Each now has a directed test,
+which passes on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18
+     - serious
+     - A 64x64 prediction block at ratio 21,845, sent as 8x8 commands at their own positions, is scaled from each block's position. Column 56 lands at 1,195 in 1/16 samples where ITU-T H.266 clause 8.5.6.3.1 gives 1,194, because the standard scales the prediction block's origin once and adds xL times the step.
+     - The command carries the origin in units of 4 samples, the 8x8 block's offset in units of 8 and a 1-bit tag (pred_tag is one bit). The offset times the step joins the position after the origin's rounding.
+     - ratios (case pblock, 136 blocks, of which 48 of the review block's 64 differ under the old reading)
+   * - DR-19
+     - serious
+     - A footprint whose every header is 0 or answered with an error issues no tile read. If the slot were taken on the first read and the header rows freed by reads, the block would never complete and cmd_ready would stay low.
+     - None needed in the design. The slot is taken by the first tile dispatched, as a read or as a fill of 512, and header rows are freed as their tiles are dispatched.
+     - malformed (case badfoot, two clamped corner footprints with header 0 and twelve error or malformed footprints in a row, then valid blocks)
+   * - DR-20
+     - serious
+     - A command held in a skid buffer with all contexts busy copies its configuration only when a context frees, so a register write or rst_cfg_n after its acceptance changes it.
+     - None needed in the design. No buffer stands ahead of the six contexts, cmd_ready is high only with a context free, and the copy is made at the accepting edge.
+     - acceptance (registers rewritten after each of 24 acceptances with every context busy, rst_cfg_n alone after four, on both clock alignments)

@@ -24,12 +24,15 @@ specification.
 The block is flat on ASAP7 and is to be signed off at 1.06 GHz (943 ps) at the
 SS corner (0.63 V, 100 C). The requirements plan about 50,000 placed standard
 cells and ten fakeregfile_64x64 macros. At the four filter lanes that the
-throughput needs, the routed block holds 69,242 cells (section 7).
+throughput needs, the routed block holds 71,201 cells (section 7).
 
-The RTL is frozen at commit 239fa03. The outline that the 46% starting
+The RTL was frozen at commit 239fa03. The outline that the 46% starting
 utilization and the 3:2 rectangle give, 208.98 x 139.32 um (29,115.1 um2), is
 fixed with it in the flow's settings. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One has been made since: the command word
+now carries the prediction block's origin and the 8x8 block's offset in it
+(design review DR-18, commit 12d802d). With it the same outline starts at
+46.02% utilization.
 
 
 2. Data flow
@@ -196,6 +199,10 @@ FILTER_LANES    Cells        Registers    Area um2    Cycles/block, 1:1       Cy
 6               71,000       15,631       13,202.8    32                      49
 ==============  ===========  ===========  ==========  ======================  ======================
 
+These figures are from the RTL frozen at 239fa03. The command word of DR-18
+brought FILTER_LANES = 4 to 59,438 cells and 14,535 registers at synthesis
+(make synth, 2026-12-20), at the same throughput.
+
 FILTER_LANES = 4 is the smallest setting that meets both throughput targets
 (36 and 64 cycles per block), so it is the one used. Two and three lanes
 come nearer the 50,000 placed cells of the requirements but miss the
@@ -203,29 +210,31 @@ throughput. At four lanes the block is above that figure: 61,747 cells and
 3,980 taps after detailed placement in the trial run. The units that exceed
 the plan's estimate are the configuration registers (ASAP7 scan flip-flops
 have an inverted output only, so about 2,600 inverters follow the register
-outputs), the address generator (five queued command records of 232 bits and
+outputs), the address generator (five queued command records of 228 bits and
 the header store) and the read scheduler (job double buffering and the
 sideband delay line).
 
-The table below gives the cells of each unit after detailed placement, with
-logic counted in the unit of the registers that it feeds, against the plan.
+The table below gives the cells of each unit after detailed placement in the
+rebuild of 2026-12-20 with the command word of DR-18 (62,881 cells and 3,980
+taps), with logic counted in the unit of the registers that it feeds, against
+the plan.
 
 ==============  ==========  ==========
 Unit            Placed      Plan
 ==============  ==========  ==========
-rfu_vfilt       9,647       8,000
-rfu_hfilt       9,058       6,000
-rfu_align       7,683       8,000
-rfu_addr_gen    7,562       4,000
-rfu_tile_dec    6,889       7,000
-rfu_cfg_regs    5,766       4,000
-rfu_vbuf        3,860       3,000
-rfu_cmd_if      3,215       3,000
-rfu_axi_rd      2,766       3,000
-rfu_rd_sched    2,507       1,500
-rfu_win_buf     1,401       2,500
-rfu_out         606         500
-top             787
+rfu_vfilt       9,886       8,000
+rfu_hfilt       8,887       6,000
+rfu_align       8,482       8,000
+rfu_addr_gen    8,017       4,000
+rfu_tile_dec    6,748       7,000
+rfu_cfg_regs    5,746       4,000
+rfu_vbuf        3,828       3,000
+rfu_cmd_if      3,220       3,000
+rfu_axi_rd      2,759       3,000
+rfu_rd_sched    2,469       1,500
+rfu_win_buf     1,367       2,500
+rfu_out         575         500
+top             897
 ==============  ==========  ==========
 
 The rfu_coef instances are counted within the filters.
@@ -289,14 +298,17 @@ M7 and never M8 or M9.
 Layer      Width um  Spacing um  Pitch um    Role
 =========  ========  ==========  ==========  ==============================
 M1, M2     0.018     rails       0.54        cell rows
-M5         0.120     0.072       10.8        rails to M8
+M5         0.120     0.072       5.4         rails to M8
 M5         0.504     0.096       4.18        macro pins to M8, over macros
 M8         1.600     1.000       10.8        mesh
 M9         1.600     1.000       21.6        mesh and supply pins
 =========  ========  ==========  ==========  ==============================
 
 The straps are sized against the static drop limit of 3% per rail with 2 mW
-assumed for each macro.
+assumed for each macro. The drop is measured with the supply fed at modelled
+flip-chip bumps, 16 um pads on every second M9 strap of each rail in four rows
+34.2 um apart, five feed points a pad. The stacks from M5 to M8 hold six rows
+of cuts, so their M6 and M7 pads stay within the deck's width rules.
 
 8.5 Clock and scan
 ------------------
@@ -304,7 +316,7 @@ assumed for each macro.
 Flip-flops and clock buffers are LVT, and SLVT is used only where repair
 needs it, within 28% of the cells. The macros' clock pins hang on the
 register tree. Scan has eight chains: the clk_core registers form chains 0
-to 6 of 1,698 or 1,699 flip-flops, split by height, and the 2,620 clk_cfg
+to 6 of 1,702 or 1,703 flip-flops, split by height, and the 2,620 clk_cfg
 registers form chain 7. Flip-flops are swapped for scan flip-flops after the
 floorplan and stitched by location after global placement. ASAP7's scan
 flip-flop has an inverted output only, so every stage of a chain inverts.
@@ -315,7 +327,7 @@ flip-flop has an inverted output only, so every stage of a chain inverts.
 The reference model and its cases, the testbench and the project's own
 checks are described in the model, testbench and scripts folders. The
 testbench runs in Verilator under the sign-off command and in the four-state
-simulator, eleven runs in about six seconds. Its workload run gives the
+simulator, twelve runs in about six seconds of simulation. Its workload run gives the
 throughput figures of section 6.
 
 The window read bus, whose routed length is held to 1.3 times its Steiner

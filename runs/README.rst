@@ -60,3 +60,21 @@ are ideal and wires are estimated from placement.
      - not finished
      - 11,486.4 cells
      - first_full_pass.rst
+   * - 2026-12-20 drc_check
+     - GDS, DRC only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - via_stacks.rst
+   * - 2026-12-20 layout C
+     - GDS, full sign-off, PASS
+     - +24.5 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 11,546.8 cells
+     - second_review.rst
