@@ -226,13 +226,15 @@ signoff: $(BUILD)/final/done power-sources
 
 # The bump feed points follow the final M9 straps. The committed file must be
 # what the generator writes from this layout.
+POWER_TOML ?= signoff/$(DESIGN).power.toml
+
 power-sources: $(BUILD)/final/done
 	python3 -B scripts/power_sources.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/power.toml
-	cmp $(BUILD)/final/power.toml signoff/$(DESIGN).power.toml || \
-	    { echo "signoff/$(DESIGN).power.toml differs from the layout's straps: run make power-sources-update"; exit 1; }
+	cmp $(BUILD)/final/power.toml $(POWER_TOML) || \
+	    { echo "$(POWER_TOML) differs from the layout's straps: run make power-sources-update"; exit 1; }
 
 power-sources-update: $(BUILD)/final/done
-	python3 -B scripts/power_sources.py $(BUILD)/final/$(DESIGN).def signoff/$(DESIGN).power.toml
+	python3 -B scripts/power_sources.py $(BUILD)/final/$(DESIGN).def $(POWER_TOML)
 
 include scripts/checks.mk
 

@@ -152,4 +152,10 @@ checks-faulty: $(filter $(LAYOUT_NETLIST),$(CHECK_NETLIST) $(SCAN_NETLIST))
 	python3 scripts/check_mutate.py scan $(SCAN_NETLIST) $(CHAIN_RECORD) $(CHECK_FAULTY)/scan.v
 	$(call expect_failure,scan_shift,check-scan-shift SCAN_NETLIST=$(CHECK_FAULTY)/scan.v)
 
+	sed -E '0,/\["M9", [0-9.]+,/s//["M9", 0.500,/' $(POWER_TOML) > $(CHECK_FAULTY)/power.toml
+	@if $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory power-sources POWER_TOML=$(CHECK_FAULTY)/power.toml \
+	    > $(CHECK_FAULTY)/power_sources.out 2>&1; then \
+	    cat $(CHECK_FAULTY)/power_sources.out; echo "power-sources passed a moved feed point"; exit 1; fi
+	@tail -1 $(CHECK_FAULTY)/power_sources.out
+
 	@echo "every check failed on its faulty input"
