@@ -14,6 +14,9 @@ TB_SOURCES   := tb/tukuche_rfu_tb.sv tb/tukuche_rfu_lanes_tb.sv tb/tukuche_rfu_b
 TB_MODELS    := tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeregfile_64x64.v
 TB_RTL       := $(shell cat rtl/files.f)
 
+# Checks that name instances inside the RTL, left out of netlist runs
+TB_DEFINES   := +define+RTL_HIERARCHY
+
 VERILATOR    ?= verilator
 TB_VERILATOR := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
                 -Itb -j 4 --output-split 20000 --output-split-cfuncs 2000 \
@@ -29,12 +32,12 @@ SIM_FOUR_STATE    ?= $(error SIM_FOUR_STATE is set in tools/tools.mk)
 #------------------------------------------------------------------------------
 $(TB_BUILD)/verilator/Vtukuche_rfu_tb: $(TB_SOURCES) $(TB_MODELS) $(TB_RTL) rtl/files.f
 	@mkdir -p $(@D)
-	$(VERILATOR) $(TB_VERILATOR) --top-module tukuche_rfu_tb --Mdir $(@D) \
+	$(VERILATOR) $(TB_VERILATOR) $(TB_DEFINES) --top-module tukuche_rfu_tb --Mdir $(@D) \
 	    -f rtl/files.f $(TB_MODELS) tb/tukuche_rfu_tb.sv -o $(@F)
 
 $(TB_BUILD)/lanes%/Vtukuche_rfu_lanes_tb: $(TB_SOURCES) $(TB_MODELS) $(TB_RTL) rtl/files.f
 	@mkdir -p $(@D)
-	$(VERILATOR) $(TB_VERILATOR) --top-module tukuche_rfu_lanes_tb -GLANES=$* --Mdir $(@D) \
+	$(VERILATOR) $(TB_VERILATOR) $(TB_DEFINES) --top-module tukuche_rfu_lanes_tb -GLANES=$* --Mdir $(@D) \
 	    -f rtl/files.f $(TB_MODELS) tb/tukuche_rfu_lanes_tb.sv -o $(@F)
 
 # Each run passes when its last line before the simulator's own report is BENCH PASS

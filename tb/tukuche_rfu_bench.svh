@@ -1038,6 +1038,58 @@ always @(posedge clk_cfg) begin : cfg_port_rules
     cfg_reset_seen = rst_cfg_n;
 end
 
+`ifdef RTL_HIERARCHY
+//------------------------------------------------------------------------------
+// Macro clock gates in rst_core_n
+//------------------------------------------------------------------------------
+// These checks name instances inside the RTL, so they are built only where
+// RTL_HIERARCHY is defined. Netlists are flat and their names differ.
+localparam int MACRO_GATES = 20;
+
+wire [MACRO_GATES-1:0] macro_gate_clocks;
+int  macro_gate_edge   [MACRO_GATES];
+bit  macro_gate_missed [MACRO_GATES];
+bit  gate_edge_due = 1'b0;
+
+// Read and write gate of each even and odd macro
+for (genvar slice = 0; slice < 5; slice++) begin : g_macro_gate
+    assign macro_gate_clocks[4 * slice]     = dut.u_win_buf.g_slice[slice].u_sram_even.u_read_gate.gated_clk;
+    assign macro_gate_clocks[4 * slice + 1] = dut.u_win_buf.g_slice[slice].u_sram_even.u_write_gate.gated_clk;
+    assign macro_gate_clocks[4 * slice + 2] = dut.u_win_buf.g_slice[slice].u_sram_odd.u_read_gate.gated_clk;
+    assign macro_gate_clocks[4 * slice + 3] = dut.u_win_buf.g_slice[slice].u_sram_odd.u_write_gate.gated_clk;
+end
+
+for (genvar gate = 0; gate < MACRO_GATES; gate++) begin : g_macro_gate_edge
+    always @(posedge macro_gate_clocks[gate])
+        macro_gate_edge[gate] = core_cycle;
+end
+
+function automatic string macro_gate_name(int gate);
+    string bank;
+    string port;
+    bank = gate[1] ? "odd" : "even";
+    port = gate[0] ? "write" : "read";
+    return $sformatf("u_win_buf.g_slice[%0d].u_sram_%s.u_%s_gate", gate / 4, bank, port);
+endfunction
+
+// Every edge that samples rst_core_n low must pass, whatever the enables. The
+// run's first edge is left out, because no gate's latch has been open before it.
+always @(posedge clk_core) begin : macro_gate_due
+    gate_edge_due = !rst_core_n && core_cycle > 1;
+end
+
+always @(negedge clk_core) begin : macro_gate_rule
+    for (int gate = 0; gate < MACRO_GATES; gate++) begin
+        if (!gate_edge_due)
+            macro_gate_missed[gate] = 1'b0;
+        else if (macro_gate_edge[gate] != core_cycle && !macro_gate_missed[gate]) begin
+            report_error($sformatf("%s passed no clk_core edge while rst_core_n was held low", macro_gate_name(gate)));
+            macro_gate_missed[gate] = 1'b1;
+        end
+    end
+end
+`endif
+
 //------------------------------------------------------------------------------
 // Watchdog
 //------------------------------------------------------------------------------
