@@ -82,8 +82,11 @@ than a proof. The equivalence run of the flow (make equivalence) proved the
 stitched netlist equal to the RTL in full on the same day.
 
 The mutation check's one survivor turns off the reset term of a macro's read
-clock gate, which no port shows. It is left to a testbench check of the
-clock gates during reset (tb/README.rst).
+clock gate, which no port shows. The testbench's own RTL build (make bench)
+now checks that every macro clock gate passes each clk_core edge while
+rst_core_n is low, and fails on that mutant, but the sign-off command runs its
+mutants on a flattened netlist through the ports alone, so its figure still
+lists the survivor (tb/README.rst, section 5).
 
 The run was made on the working copy's build, whose inputs equal the
 committed files. The rebuild from a clean checkout with ``make signoff`` is
