@@ -25,7 +25,7 @@ RTL       := $(foreach file,$(RTL_NAMES),$(if $(wildcard rtl/$(file)),rtl/$(file
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/tukuche_rfu_func.sdc \
                constraints/tukuche_rfu_flow.sdc
 
-.PHONY: all ci ci-rtl ci-layout cases model-check signoff power-sources power-sources-update synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
+.PHONY: all ci ci-rtl ci-layout handoff cases model-check signoff power-sources power-sources-update synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
 all: detail
 
 include tools/tools.mk
@@ -147,6 +147,30 @@ gds: final
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 #==============================================================================
+# Hand-off views
+#==============================================================================
+
+# GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the constraints
+# of both modes, each view in a session of its own
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_VIEWS := func shift SS FF
+
+$(HANDOFF)/done: $(BUILD)/final/done flow/handoff.tcl $(FLOW_COMMON) constraints/$(DESIGN)_shift.sdc
+	@echo "== handoff"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/reports
+	grep -v '^set_driving_cell' constraints/$(DESIGN)_func.sdc > $(@D)/$(DESIGN)_model.sdc
+	for view in $(HANDOFF_VIEWS); do \
+	    HANDOFF_VIEW=$$view STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) \
+	        $(PNR) flow/handoff.tcl > $(@D)/$$view.log 2>&1 || { tail -30 $(@D)/$$view.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(@D)/
+	@rm -f $(@D)/$(DESIGN)_model.sdc
+	@touch $@
+
+handoff: $(HANDOFF)/done
+
+#==============================================================================
 # Checks
 #==============================================================================
 
@@ -220,7 +244,7 @@ model-check:
 
 # Every stage to the GDS, the sign-off command on it, then the project's own
 # checks on the same layout. Open items stand in signoff/pending.
-signoff: $(BUILD)/final/done power-sources
+signoff: $(BUILD)/final/done power-sources handoff
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN)
 	$(MAKE) checks CHECK_LAYOUT=$(BUILD)/final/$(DESIGN).def
 

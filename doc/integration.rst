@@ -10,20 +10,29 @@ Tukuche-RFU integration notes
 ========
 
 Tukuche-RFU is delivered as a hard block for the decoder's top level, one
-instance for each inter-prediction pipe. The views below are built by make
-from the repository and are not committed.
+instance for each inter-prediction pipe. The views below are built by
+``make handoff`` (which make signoff also runs) into build/flow/handoff/ and
+are not committed. Each timing view is written in a session with only its
+corner loaded, from the functional constraints without the input driving
+cell, so that the driver is not counted into the arcs from inputs. The
+models keep the 5% derates of the constraints, so they are pessimistic by
+that much.
 
 ============================  ===============================================
-View                          Make target and file
+View                          File
 ============================  ===============================================
-GDS                           ``make gds``, build/flow/final/tukuche_rfu.gds
-LEF abstract                  ``make views``, build/views/tukuche_rfu.lef
-Liberty, SS and FF            ``make views``, build/views/tukuche_rfu_{ss,ff}.lib
-Netlist                       build/flow/final/tukuche_rfu.v
-SPEF                          ``make views``, build/views/tukuche_rfu.spef
-SDC, by mode                  constraints/tukuche_rfu_func.sdc, constraints/tukuche_rfu_shift.sdc
+GDS                           tukuche_rfu.gds
+LEF abstract                  tukuche_rfu.lef
+Liberty, SS and FF            tukuche_rfu_SS.lib, tukuche_rfu_FF.lib
+Netlist                       tukuche_rfu.v
+SPEF                          tukuche_rfu.spef
+SDC, by mode                  tukuche_rfu_func.sdc, tukuche_rfu_shift.sdc,
+                              resolved from the constraints folder
 Pin order                     doc/interface.rst, section 2
 ============================  ===============================================
+
+The macros' timing views are typical only, so the arcs through them in both
+Liberty views are estimates.
 
 2. Clocks
 =========
