@@ -78,3 +78,12 @@ are ideal and wires are estimated from placement.
      - 0
      - 11,546.8 cells
      - second_review.rst
+   * - 2026-12-20 clean rebuild
+     - make signoff from a clean clone, PASS
+     - +24.5 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 11,546.8 cells
+     - second_review.rst

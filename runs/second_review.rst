@@ -89,5 +89,10 @@ mutants on a flattened netlist through the ports alone, so its figure still
 lists the survivor (tb/README.rst, section 5).
 
 The run was made on the working copy's build, whose inputs equal the
-committed files. The rebuild from a clean checkout with ``make signoff`` is
-recorded in runs/README.rst.
+committed files. ``make signoff`` was then run on a clean clone of commit
+eedd0fb (53 minutes). Its synthesized netlist, final DEF and final netlist
+were identical to layout C's, the sign-off command ended in SIGNOFF PASS with
+the record check passing (16 of 16 figures within 2% of runs/signoff.csv),
+and the project's own checks passed with the same figures. The lock check was
+not applicable there, because the clone stood outside the project's folder
+and found no locked limits to compare with; it passed in the run above.
