@@ -12,6 +12,9 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 # Layout: one flow script, run to its end at a pinned thread count
 PNR = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
 
+# Timer settings of the sessions that write the Liberty views
+PNR_MODEL_HOOK := tools/timing_model.tcl
+
 # Versions, which take part in every stage's input hash
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1; $(PNR_TOOL) -version 2>&1)
 
