@@ -152,8 +152,6 @@ hold cells where trial 2 added 1,390, so that change was not kept.
 4.3 Layout D
 ------------
 
-The cells of layout D against the base are given below.
-
 The cells of layout D against the base are given below, from
 ``make added-cells`` on both (workload power at the typical corner, with each
 layout's own sign-off activity).
