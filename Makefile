@@ -161,13 +161,13 @@ HANDOFF_CHAINS := $(BUILD)/cts/reports/scan_chains.txt
 HANDOFF_KEPT := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
                 $(DESIGN)_pins.txt $(DESIGN)_scan_chains.txt
 
-$(HANDOFF)/done: $(BUILD)/final/done flow/handoff.tcl $(FLOW_COMMON) constraints/$(DESIGN)_shift.sdc $(HANDOFF_CHAINS)
+$(HANDOFF)/done: $(BUILD)/final/done flow/handoff.tcl $(PNR_MODEL_HOOK) $(FLOW_COMMON) constraints/$(DESIGN)_shift.sdc $(HANDOFF_CHAINS)
 	@echo "== handoff"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)/reports
 	grep -v '^set_driving_cell' constraints/$(DESIGN)_func.sdc > $(@D)/$(DESIGN)_model.sdc
 	for view in $(HANDOFF_VIEWS); do \
-	    HANDOFF_VIEW=$$view HANDOFF_CHAINS=$(HANDOFF_CHAINS) STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) \
+	    HANDOFF_VIEW=$$view HANDOFF_CHAINS=$(HANDOFF_CHAINS) HANDOFF_MODEL_HOOK=$(PNR_MODEL_HOOK) STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) \
 	        $(PNR) flow/handoff.tcl > $(@D)/$$view.log 2>&1 || { tail -30 $(@D)/$$view.log; exit 1; }; \
 	done
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(@D)/

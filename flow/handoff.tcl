@@ -119,6 +119,10 @@ if {$view in {func shift}} {
     # The model is written from the functional constraints without the input
     # driving cell, which would otherwise count into every arc from an input.
     read_sdc $stage_out/${design}_model.sdc
+
+    # The layout tool's timer settings for the models, so that their arcs
+    # follow the sign-off timer
+    source $::env(HANDOFF_MODEL_HOOK)
     write_timing_model -library_name ${design}_$corner -cell_name $design \
         $stage_out/${design}_$corner.lib
     stamp_view $stage_out/${design}_$corner.lib "/* %s */"
