@@ -174,9 +174,13 @@ $(HANDOFF)/done: $(BUILD)/final/done flow/handoff.tcl $(PNR_MODEL_HOOK) $(FLOW_C
 	@rm -f $(@D)/$(DESIGN)_model.sdc
 	@touch $@
 
-# The views, then the abstract read as the level above reads it
+# The views, then the abstract read and routed to as the level above does.
+# Both checks run whatever the other gives.
 handoff: $(HANDOFF)/done
-	$(MAKE) --no-print-directory check-abstract
+	@failed=""; \
+	$(MAKE) --no-print-directory check-abstract || failed="$$failed check-abstract"; \
+	$(MAKE) --no-print-directory check-pin-access || failed="$$failed check-pin-access"; \
+	if [ -n "$$failed" ]; then echo "make handoff failed:$$failed"; exit 1; fi
 
 # The committed views, taken from the latest build
 handoff-update: $(HANDOFF)/done
@@ -292,7 +296,7 @@ model-check:
 #==============================================================================
 
 # Every stage to the GDS and the hand-off views, the sign-off command on
-# them, then the project's own checks and the abstract check on the same
+# them, then the project's own checks and the abstract checks on the same
 # layout. Each part runs whatever the others give, and the target fails if
 # any of them fails. Open items stand in signoff/pending. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
@@ -301,6 +305,7 @@ signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(BUILD)/final/$(DESIGN).def || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-abstract || failed="$$failed check-abstract"; \
+	$(MAKE) --no-print-directory check-pin-access || failed="$$failed check-pin-access"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed (open items stand in signoff/pending)"; exit 1; fi
 
 # The bump feed points follow the final M9 straps. The committed file must be

@@ -36,7 +36,7 @@ to its own cells. With them, the outputs agree with flat timing within
 View                File                             Written from
 ==================  ===============================  ==========================================
 GDS                 tukuche_rfu.gds                  final DEF merged with the cells' layouts
-LEF abstract        tukuche_rfu.lef                  final database, occupied layers covered
+LEF abstract        tukuche_rfu.lef                  final database, layers obstructed, pins cut out
 Liberty, SS         tukuche_rfu_SS.lib               final netlist and SPEF, SS libraries
 Liberty, FF         tukuche_rfu_FF.lib               final netlist and SPEF, FF libraries
 Netlist             tukuche_rfu.v                    final database
@@ -65,7 +65,9 @@ estimates.
 make handoff ends with a check that reads the views as a parent does. It
 fails when the LEF's size, or a port's direction, layer or place, differs
 from the final DEF, when the supply pins do not lie on M9 over the grid's
-straps, or when M1 to M7 are not obstructed across the block. At SS and at
+straps, when an obstruction on a pin's own layer comes within the clearance
+of section 7.2 of the pin or of a supply strap, or when any part of M1 to M9
+outside those cut-outs is left free. At SS and at
 FF it times the final netlist with its SPEF flat under the resolved
 functional constraints, and the Liberty model under the same constraints,
 and fails when an input's setup or hold constraint, an output's
@@ -100,9 +102,14 @@ term of the timing tolerance is an estimate, not a bound. A difference
 between the timer that writes the model and the sign-off timer is not
 covered by the tolerance, so it is reported.
 
-On layout D the LEF and the Liberty reads pass, the outputs agree within
-0.74 ps and the input capacitances exactly, and 25 input figures lie beyond
-the tolerance, all on the pessimistic side (section 9).
+The layout tool's timer shortens the early delay of a gate whose inputs are
+driven by one net, as if they switched together, and the sign-off timer
+does not. The models are therefore written with that timer set to time such
+inputs one by one, so that they follow the sign-off timer. On layout D the
+check passes (make handoff of release 1.1). Every port figure lies within
+1.03 ps of flat timing, the input capacitances agree exactly, and the LEF
+and the Liberty reads pass. The release 1.0 models, written without that
+setting, were up to 18.3 ps pessimistic in hold on twelve clk_cfg inputs.
 
 3. Clocks
 =========
@@ -280,16 +287,97 @@ macros' typical-only model and 2 mW for each macro, so they are estimates.
 7. Routing
 ==========
 
+7.1 Layers
+----------
+
 The block routes its signals on M2 to M7, its clocks on M4 to M7, and uses
 M1, M2, M5, M8 and M9 for its grid. As the specification sets, no signal
-uses M8 or M9. The abstract LEF is written with
-``write_abstract_lef -bloat_occupied_layers``, which covers every layer that
-holds a shape with one obstruction. In the abstract of layout D,
-M1 to M9 are each obstructed from (0, 0) to (208.98, 139.32), the whole
-outline, so the parent can route no wire over the block on any of them, M8
-and M9 included. Signals reach the pins from outside the north and west
-edges. Over the block only V9 and the Pad layer stay free, and the parent's
-supply reaches the M9 straps from above through V9.
+uses M8 or M9. Every layer that holds a shape of the block (M1 to M9 and the
+six threshold-voltage layers) is obstructed in the abstract LEF over the
+whole outline, from (0, 0) to (208.98, 139.32), except where a pin is cut out
+of its own layer. The parent can therefore route no wire across the block on
+any of these layers. V9 and the Pad layer are not obstructed.
+
+7.2 Pin cut-outs
+----------------
+
+Each signal pin is a 0.084 x 0.024 um shape at the edge, on M4 at the west
+edge and on M5 at the north edge. It is cut out of its layer's obstruction
+with a clearance of 0.072 um on the three sides away from the edge, so the
+cut-out is open to the edge. Each supply strap on M9 is cut out along its
+whole length, from the south edge to the north edge, with a clearance of
+1.0 um on both sides. The cut-outs are given below.
+
+=====  ========================  ==================================  ===========
+Layer  Pins                      Cut-out                             Clearance
+=====  ========================  ==================================  ===========
+M4     127 signal, west edge     0.156 x 0.168 um at each pin        0.072 um
+M5     329 signal, north edge    0.168 x 0.156 um at each pin        0.072 um
+M9     10 VDD and 10 VSS straps  6.24 um column over each VSS and    1.0 um
+                                 VDD pair, 139.32 um long
+=====  ========================  ==================================  ===========
+
+The parent's router treats an obstruction as wide metal. The kit's spacing
+table holds M4 and M5 wire 0.072 um from metal wider than 0.025 um at any
+parallel run length. That figure is larger than the 0.024 um minimum space
+and the 0.024 um end-of-line space, so it sets the room needed beside a pin
+and beyond its inner end. On M9, metal wider than 1 um that runs beside
+other metal for more than 1.8 um needs 1.0 um, and the 1.6 um straps run the
+full height of the block. The VSS and VDD straps of a pair are 1.04 um apart,
+so their cut-outs merge into one column from x = 5.756 + 21.6 k um to
+11.996 + 21.6 k um (k = 0 to 9).
+
+Both figures were checked in the parent run of section 7.4. With every pin
+cut-out 0.012 um narrower (0.060 um), no signal pin had an access point and
+the route left 912 spacing markers on M4 and M5. With the M9 columns 0.04 um
+narrower on each side, the parent's straps left 20 spacing markers on M9.
+
+7.3 Reaching the pins
+---------------------
+
+The parent reaches a west pin with an M4 wire along the pin's own track from
+beyond the west edge, and a north pin with an M5 wire from beyond the north
+edge. The layers above and below each pin stay obstructed, so a pin can only
+be entered in its own plane. The pins stand on the kit's M4 and M5 tracks of
+the block's own outline (pitch 0.048 um, offset 0.012 um). The parent keeps
+them on its own tracks by placing the block's origin at a multiple of
+0.048 um from its track origin.
+
+The parent's M9 grid joins the block with straps 1.6 um wide laid over the
+block's straps at the same x, run over the block inside the cut-out columns
+from either edge. The block's straps end 2.151 um inside the south edge and
+1.444 um (VDD) or 2.151 um (VSS) inside the north edge, so the parent's
+strap covers that gap. A parent strap must not be wider than the block's,
+because the clearance is counted from the edge of the block's strap. The
+parent can also feed the straps from above through V9.
+
+7.4 Parent pin access run
+-------------------------
+
+``make handoff``, which make signoff also runs, places the abstract in a
+parent outline ten tracks (0.48 um) larger on the north and west in the
+layout tool. It draws the parent's M9 straps over the block's from edge to
+edge, runs the detailed router's pin access, and routes each signal pin to a
+port on the parent's edge straight out from it. The run fails on any signal
+pin without an access point and on any DRC marker of the route. Its results
+on two abstracts of layout D are given below.
+
+==============================  ===================  ===================
+Figure                          Release 1.0 LEF      Cut-out LEF
+==============================  ===================  ===================
+Signal pins without access      0 of 456             0 of 456
+DRC markers of the route        20 (M9 shorts)       0
+Run time                        0.7 s                0.4 s
+==============================  ===================  ===================
+
+The release 1.0 abstract, with each layer obstructed over the whole outline,
+failed because every parent strap on M9 shorted with the M9 obstruction. The
+layout tool's router found access into the signal pins even where the
+obstruction covered them. The cut-outs on M4 and M5 are kept so that the
+pins do not rest on that, because a parent's router may take a pin inside
+an obstruction on its own layer as blocked. The cut-out LEF is the one written
+by make handoff from the final layout of layout D with the change of
+section 7.2 (commit bb0673d and the change). Only this router was run on it.
 
 8. Scan
 =======
@@ -349,8 +437,13 @@ simulation or assumed figures, as listed below.
   macro, whose 50 ps hold requirement comes from its typical-only model.
   It is the first pin to check in the parent's flat timing, which this
   project has not run.
-* Abstract: the Liberty views lie beyond the 2 ps tolerance of section 2.2
-  on 25 port figures of twelve clk_cfg inputs (s_axil_araddr[3] to [11] and
-  rst_cfg_n), all pessimistic, hold by up to 18.3 ps at SS and 8.5 ps at FF,
-  setup by up to 3.0 ps at FF. The item is open in the sign-off's pending
-  list.
+* Abstract: the Liberty views follow the sign-off timer, which times every
+  input of a gate alone. Where one net drives several inputs of a gate, the
+  layout tool's timer reads the early delay shorter, and under the port
+  budgets it reads hold at s_axil_araddr[4] as +55.7 ps at FF against the
+  sign-off timer's +65.9 ps. That reduction is in neither the sign-off nor
+  the models.
+* Pin access: the parent run of section 7.4 uses the layout tool's router
+  alone, which also reached the pins of the release 1.0 abstract inside
+  their obstructions, so the pin clearance rests on the kit's spacing rule
+  and on the narrower trials of that run.

@@ -111,7 +111,6 @@ if {$view in {func shift}} {
 
     if {$view eq "func"} {
         write_abstract_lef -bloat_occupied_layers $stage_out/$design.lef
-        stamp_view $stage_out/$design.lef "# %s"
     }
 
 } else {
@@ -126,6 +125,145 @@ if {$view in {func shift}} {
     write_timing_model -library_name ${design}_$corner -cell_name $design \
         $stage_out/${design}_$corner.lib
     stamp_view $stage_out/${design}_$corner.lib "/* %s */"
+}
+
+#==============================================================================
+# Abstract obstructions
+#==============================================================================
+
+# The outline less the cut-outs {x1 y1 x2 y2}, as rectangles in bands from
+# south to north. Bands with the same spans are merged.
+proc outline_less {die cuts} {
+    set edges [list [$die yMin] [$die yMax]]
+    foreach cut $cuts {
+        lappend edges [lindex $cut 1] [lindex $cut 3]
+    }
+    set edges [lsort -integer -unique $edges]
+
+    set rects {}
+    set open {}
+    set open_from [$die yMin]
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        set spans {}
+        foreach cut $cuts {
+            lassign $cut x1 y1 x2 y2
+            if {$y1 <= $low && $y2 >= $high} { lappend spans [list $x1 $x2] }
+        }
+        set free {}
+        set x [$die xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x1 x2
+            if {$x1 > $x} { lappend free [list $x $x1] }
+            set x [expr {max($x, $x2)}]
+        }
+        if {$x < [$die xMax]} { lappend free [list $x [$die xMax]] }
+
+        if {$free ne $open} {
+            foreach span $open {
+                lappend rects [list [lindex $span 0] $open_from [lindex $span 1] $low]
+            }
+            set open $free
+            set open_from $low
+        }
+    }
+    foreach span $open {
+        lappend rects [list [lindex $span 0] $open_from [lindex $span 1] [$die yMax]]
+    }
+    return $rects
+}
+
+# Every occupied layer stays obstructed over the whole outline, so that the
+# parent routes nothing across the block, except where a pin is cut out of
+# its own layer. A signal pin is cut out with the pin clearance on the sides
+# away from the edge. Each supply strap on M9 is cut out along its length
+# across the whole outline, with the strap clearance on both sides, so that
+# the parent's M9 grid can run over it from either edge.
+#
+# The obstruction is wide metal to the parent's router. The kit holds M4 and
+# M5 wire 0.072 um from metal wider than 0.025 um, which also covers the
+# 0.024 um end-of-line space. M9 metal wider than 1 um that runs beside
+# other metal for over 1.8 um needs 1.0 um. Pin cut-outs 0.012 um narrower,
+# or strap cut-outs 0.04 um narrower, left the parent's router with spacing
+# faults.
+set pin_clearance   0.072
+set strap_clearance 1.000
+
+if {$view eq "func"} {
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set pin_grow   [expr {round($pin_clearance * $dbu)}]
+    set strap_grow [expr {round($strap_clearance * $dbu)}]
+
+    # Cut-outs by layer, held inside the outline
+    set cuts {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            foreach swire [[$bterm getNet] getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $supply_pin_layer} continue
+                    dict lappend cuts $supply_pin_layer [list \
+                        [expr {max([$sbox xMin] - $strap_grow, [$die xMin])}] [$die yMin] \
+                        [expr {min([$sbox xMax] + $strap_grow, [$die xMax])}] [$die yMax]]
+                }
+            }
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend cuts [[$box getTechLayer] getName] [list \
+                    [expr {max([$box xMin] - $pin_grow, [$die xMin])}] \
+                    [expr {max([$box yMin] - $pin_grow, [$die yMin])}] \
+                    [expr {min([$box xMax] + $pin_grow, [$die xMax])}] \
+                    [expr {min([$box yMax] + $pin_grow, [$die yMax])}]]
+            }
+        }
+    }
+    if {![dict exists $cuts $supply_pin_layer]} {
+        error "no supply strap on $supply_pin_layer to cut out of the abstract"
+    }
+
+    # The written obstruction of each layer with pins is replaced by the
+    # outline less that layer's cut-outs.
+    set channel [open $stage_out/$design.lef]
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    set written {}
+    set in_obs 0
+    set layer ""
+    set cut_layers {}
+    foreach line $lines {
+        set words [string trim $line " ;"]
+        if {$words eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && $words eq "END"} {
+            set in_obs 0
+            set layer ""
+        } elseif {$in_obs && [regexp {^LAYER\s+(\S+)$} $words -> layer]} {
+            if {[dict exists $cuts $layer]} {
+                lappend written $line
+                foreach rect [outline_less $die [dict get $cuts $layer]] {
+                    lassign $rect x1 y1 x2 y2
+                    lappend written [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+                        [expr {double($x1 - [$die xMin]) / $dbu}] [expr {double($y1 - [$die yMin]) / $dbu}] \
+                        [expr {double($x2 - [$die xMin]) / $dbu}] [expr {double($y2 - [$die yMin]) / $dbu}]]
+                }
+                lappend cut_layers $layer
+                continue
+            }
+        } elseif {$in_obs && [dict exists $cuts $layer] && [string match "RECT*" $words]} {
+            continue
+        }
+        lappend written $line
+    }
+    foreach layer [dict keys $cuts] {
+        if {$layer ni $cut_layers} { error "the abstract has no obstruction on $layer to cut" }
+    }
+    set channel [open $stage_out/$design.lef w]
+    puts $channel [join $written "\n"]
+    close $channel
+    stamp_view $stage_out/$design.lef "# %s"
 }
 
 #==============================================================================

@@ -132,3 +132,12 @@ are ideal and wires are estimated from placement.
      - 0
      - 11,059.3 cells
      - closure.rst
+   * - 2026-12-20 pin_access
+     - hand-off views of layout D, parent pin access run
+     - not run
+     - not run
+     - not run
+     - not run
+     - parent route: 20 (1.0 LEF), 0 (cut-out LEF)
+     - 11,059.3 cells
+     - pin_access.rst

@@ -32,7 +32,15 @@ CAPACITANCE_TOLERANCE_FF = 0.001
 INPUT_TRANSITION_PS = 20
 
 SUPPLY_LAYER = "M9"
-OBSTRUCTED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+OBSTRUCTED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+# The parent's router holds M4 and M5 wire 0.072 um from wider metal, such
+# as an obstruction, so each signal pin needs that much free metal around it.
+PIN_CLEARANCE_UM = 0.072
+
+# M9 metal over 1 um wide that runs beside other metal for over 1.8 um needs
+# 1.0 um, so each strap needs that much on both sides along its length.
+STRAP_CLEARANCE_UM = 1.0
 SESSION_SECONDS = 900
 SHOWN = 40
 
@@ -277,6 +285,29 @@ def inside(rect, outer):
     return outer[0] <= rect[0] and outer[1] <= rect[1] and rect[2] <= outer[2] and rect[3] <= outer[3]
 
 
+def overlaps(one, other):
+    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+
+
+def clipped(rect, outer):
+    return (max(rect[0], outer[0]), max(rect[1], outer[1]), min(rect[2], outer[2]), min(rect[3], outer[3]))
+
+
+# The outline less the cut-outs, as rectangles in bands from south to north
+def outline_less(outline, cuts):
+    edges = sorted({outline[1], outline[3]} | {y for cut in cuts for y in (cut[1], cut[3])})
+    rects = []
+    for low, high in zip(edges, edges[1:]):
+        x = outline[0]
+        for left, right in sorted((cut[0], cut[2]) for cut in cuts if cut[1] <= low and cut[3] >= high):
+            if left > x:
+                rects.append((x, low, left, high))
+            x = max(x, right)
+        if x < outline[2]:
+            rects.append((x, low, outline[2], high))
+    return rects
+
+
 def check_lef(lef_path, def_path):
     units, die, def_pins, straps = read_def(def_path)
     macro = read_lef(lef_path, units)
@@ -334,9 +365,42 @@ def check_lef(lef_path, def_path):
             if not any(layer == SUPPLY_LAYER and inside(rect, wire) for layer, rect in pin["shapes"]):
                 found.append(f"the {SUPPLY_LAYER} strap of {supply} at {wire} has no pin shape")
 
+    # Each pin must have its clearance free of obstructions on its own
+    # layer, and every layer must stay obstructed everywhere else.
+    outline = (0, 0, width, height)
+    pin_grow = round(PIN_CLEARANCE_UM * units)
+    strap_grow = round(STRAP_CLEARANCE_UM * units)
+    cuts = {}
+    for name, pin in sorted(def_pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, (x1, y1, x2, y2) in pin["shapes"]:
+            zone = clipped((x1 - origin_x - pin_grow, y1 - origin_y - pin_grow,
+                            x2 - origin_x + pin_grow, y2 - origin_y + pin_grow), outline)
+            cuts.setdefault(layer, []).append(zone)
+            if any(overlaps(rect, zone) for rect in macro["obs"].get(layer, [])):
+                found.append(f"LEF obstruction on {layer} covers or crowds port {name}")
+
+    # A strap's cut-out runs along it across the whole outline.
+    for supply in ("VDD", "VSS"):
+        for layer, (x1, y1, x2, y2) in straps.get(supply, []):
+            if layer != SUPPLY_LAYER:
+                continue
+            wire = (x1 - origin_x, y1 - origin_y, x2 - origin_x, y2 - origin_y)
+            if y2 - y1 >= x2 - x1:
+                zone = (wire[0] - strap_grow, 0, wire[2] + strap_grow, height)
+            else:
+                zone = (0, wire[1] - strap_grow, width, wire[3] + strap_grow)
+            zone = clipped(zone, outline)
+            cuts.setdefault(layer, []).append(zone)
+            if any(overlaps(rect, zone) for rect in macro["obs"].get(layer, [])):
+                found.append(f"LEF obstruction on {layer} covers or crowds the {supply} strap at "
+                             f"x = {wire[0] / units} to {wire[2] / units} um")
+
     for layer in OBSTRUCTED_LAYERS:
-        if not covers(macro["obs"].get(layer, []), (0, 0, width, height)):
-            found.append(f"LEF leaves part of {layer} free over the block")
+        obstructions = macro["obs"].get(layer, [])
+        if not all(covers(obstructions, area) for area in outline_less(outline, cuts.get(layer, []))):
+            found.append(f"LEF leaves part of {layer} free outside the pin cut-outs")
     return found
 
 

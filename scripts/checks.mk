@@ -33,7 +33,8 @@ check_run = python3 scripts/check_run.py --log $(CHECK_LOGS)/$(1).log --seconds 
 
 CHECK_TARGETS := check-slvt check-read-depth check-overflow check-read-bus check-reset-x check-scan-shift
 
-.PHONY: checks $(CHECK_TARGETS) check-reset-x-rtl check-reset-x-netlist checks-faulty check-abstract
+.PHONY: checks $(CHECK_TARGETS) check-reset-x-rtl check-reset-x-netlist checks-faulty check-abstract \
+        check-pin-access
 
 #==============================================================================
 # All checks
@@ -107,6 +108,20 @@ check-abstract: | $(CHECK_LOGS)
 	    --netlist $(ABSTRACT_NETLIST) --spef $(ABSTRACT_SPEF) --timer "$(ABSTRACT_TIMER)" \
 	    --reader timer "$(ABSTRACT_TIMER)" --reader openroad "$(OPENROAD)" --shown-reader layout "$(PNR)" \
 	    --reader synthesis "$(SYNTH_TOOL)" --work $(ABSTRACT_WORK) --jobs $(THREADS)'
+
+#==============================================================================
+# Pin access from a parent
+#==============================================================================
+
+# The abstract placed in a parent outline ten tracks larger on the north and
+# west, with the parent's M9 straps drawn over the block's and each signal
+# pin routed to a port at the parent's edge by the layout tool
+PIN_ACCESS_LEF  ?= $(ABSTRACT_LEF)
+PIN_ACCESS_WORK ?= $(CHECKS)/pin_access
+
+check-pin-access: | $(CHECK_LOGS)
+	@$(call check_run,pin_access_faults,0,900) \
+	    'CHECK_LEF=$(PIN_ACCESS_LEF) CHECK_OUT=$(PIN_ACCESS_WORK) $(PNR) scripts/check_pin_access.tcl'
 
 #==============================================================================
 # Simulations
@@ -201,6 +216,14 @@ checks-faulty: $(filter $(LAYOUT_NETLIST),$(CHECK_NETLIST) $(SCAN_NETLIST))
 	$(call expect_failure,abstract_mismatches,check-abstract ABSTRACT_LIB_SS=$(CHECK_FAULTY)/table.lib)
 	@grep -q '^mismatch: SS Liberty read by timer: ' $(CHECK_FAULTY)/abstract_mismatches.out || \
 	    { echo "abstract_mismatches missed the short table row"; exit 1; }
+
+	git show v1.0:handoff/$(DESIGN).lef > $(CHECK_FAULTY)/release_1_0.lef
+	$(call expect_failure,abstract_mismatches,check-abstract ABSTRACT_LEF=$(CHECK_FAULTY)/release_1_0.lef)
+	@grep -q '^mismatch: LEF obstruction on M[0-9] covers or crowds port ' $(CHECK_FAULTY)/abstract_mismatches.out || \
+	    { echo "abstract_mismatches missed the pins inside obstructions"; exit 1; }
+
+	$(call expect_failure,pin_access_faults,check-pin-access PIN_ACCESS_LEF=$(CHECK_FAULTY)/release_1_0.lef \
+	    PIN_ACCESS_WORK=$(CHECK_FAULTY)/pin_access)
 
 	sed -E '0,/\["M9", [0-9.]+,/s//["M9", 0.500,/' $(POWER_TOML) > $(CHECK_FAULTY)/power.toml
 	@if $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory power-sources POWER_TOML=$(CHECK_FAULTY)/power.toml \
