@@ -25,7 +25,7 @@ RTL       := $(foreach file,$(RTL_NAMES),$(if $(wildcard rtl/$(file)),rtl/$(file
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/tukuche_rfu_func.sdc \
                constraints/tukuche_rfu_flow.sdc
 
-.PHONY: all ci ci-rtl ci-layout crossing-report pictures added-cells handoff cases model-check signoff power-sources power-sources-update synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
+.PHONY: all ci ci-rtl ci-layout crossing-report clock-pin-timing clock-pin-range pictures added-cells handoff cases model-check signoff power-sources power-sources-update synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
 all: detail
 
 include tools/tools.mk
@@ -232,6 +232,45 @@ crossing-report: $(BUILD)/final/done
 	    sed -n '/^mode/,/^clk_cfg -> clk_core *hold/p' $(BUILD)/final/reports/crossing_$${mode}_$$corner.log; \
 	done; done
 
+# Slack by path class on the final layout with the clock pins at the ends of
+# the transition range that the parent may deliver, LOW:HIGH in ps by corner,
+# in parallel sessions of the sign-off timer with one thread each
+CLOCK_PIN_RANGE_slow ?= 7.4:92
+CLOCK_PIN_RANGE_fast ?= 4.4:46
+CLOCK_PIN_CORNERS    ?= slow fast
+CLOCK_PIN_CASES      ?= low-low high-high low-high high-low driver
+CLOCK_PIN_JOBS       ?= 8
+CLOCK_PIN_WORK       ?= build/clock_pins
+CLOCK_PIN_TIMER      ?= sta -no_splash -exit
+
+# The sign-off's own extraction of the final layout, as a sign-off run
+# leaves it. The kit has one set of parasitics for every corner.
+CLOCK_PIN_SPEF       ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+CLOCK_PIN_LAYOUT     := CLOCK_PIN_NETLIST=$(BUILD)/final/$(DESIGN).v CLOCK_PIN_SPEF=$(CLOCK_PIN_SPEF)
+
+clock-pin-timing: $(BUILD)/final/done
+	python3 -B scripts/clock_pin_timing.py --netlist $(BUILD)/final/$(DESIGN).v --spef $(CLOCK_PIN_SPEF) \
+	    --work $(CLOCK_PIN_WORK) --jobs $(CLOCK_PIN_JOBS) --cases "$(CLOCK_PIN_CASES)" --timer "$(CLOCK_PIN_TIMER)" \
+	    $(foreach corner,$(CLOCK_PIN_CORNERS),--range $(corner) $(subst :, ,$(CLOCK_PIN_RANGE_$(corner))))
+
+# The ends of that range: the kit's largest buffers into the two pins, and
+# the sign-off's clock pin slew limit at typical (ps) carried to both
+# corners through two buffer stages
+CLOCK_PIN_LIMIT ?= 60
+CLOCK_PIN_RANGE := $(CLOCK_PIN_WORK)/range
+
+clock-pin-range: $(BUILD)/final/done
+	@mkdir -p $(CLOCK_PIN_RANGE)
+	for corner in slow fast; do \
+	    CORNER=$$corner CLOCK_PIN_PART=drivers $(CLOCK_PIN_LAYOUT) $(CLOCK_PIN_TIMER) scripts/clock_pin_range.tcl \
+	        > $(CLOCK_PIN_RANGE)/drivers_$$corner.log 2>&1; \
+	    grep '^DRIVER' $(CLOCK_PIN_RANGE)/drivers_$$corner.log; done
+	for corner in typical slow fast; do \
+	    CORNER=$$corner CLOCK_PIN_PART=limit CLOCK_PIN_LIMIT=$(CLOCK_PIN_LIMIT) CLOCK_PIN_WORK=$(CLOCK_PIN_RANGE) \
+	    CLOCK_PIN_LOADS="$$(awk '/^STAGE/ {print $$3, $$4}' $(CLOCK_PIN_RANGE)/limit_typical.log 2>/dev/null)" \
+	        $(CLOCK_PIN_TIMER) scripts/clock_pin_range.tcl > $(CLOCK_PIN_RANGE)/limit_$$corner.log 2>&1; \
+	    grep '^STAGE' $(CLOCK_PIN_RANGE)/limit_$$corner.log; done
+
 # The placed block with the cells coloured by unit, at full and README size
 pictures: $(BUILD)/final/done
 	@mkdir -p build/pictures
@@ -296,16 +335,18 @@ model-check:
 #==============================================================================
 
 # Every stage to the GDS and the hand-off views, the sign-off command on
-# them, then the project's own checks and the abstract checks on the same
-# layout. Each part runs whatever the others give, and the target fails if
-# any of them fails. Open items stand in signoff/pending. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# them, then the project's own checks, the abstract checks and the timing
+# over the clock pin transition range on the same layout, the last with the
+# sign-off's parasitics. Each part runs whatever the others give, and the
+# target fails if any of them fails. Open items stand in signoff/pending.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(BUILD)/final/$(DESIGN).def || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-abstract || failed="$$failed check-abstract"; \
 	$(MAKE) --no-print-directory check-pin-access || failed="$$failed check-pin-access"; \
+	$(MAKE) --no-print-directory clock-pin-timing || failed="$$failed clock-pin-timing"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed (open items stand in signoff/pending)"; exit 1; fi
 
 # The bump feed points follow the final M9 straps. The committed file must be

@@ -161,6 +161,34 @@ The port budgets of the constraints count from the clock at a register near
 the mean arrival, not from the clock pin. The Liberty views count their arcs
 from the clock pins, so the insertion delay is already inside them.
 
+3.3 Clock pin transition
+------------------------
+
+The parent must deliver each clock pin an edge whose transition lies within
+the range below, at SS and at FF. The range holds for each pin on its own,
+so one pin can be at the low end while the other is at the high end. The
+transitions are those of the kit's Liberty. The high end is the sign-off's
+clock pin slew limit of 60 ps at typical, carried to each corner, and the
+low end is the fastest edge that a buffer of the kit gives into the pin, as
+the specification derives in section 5.1.1.
+
+==========  ======  =========  =========
+Pin         Corner  Least      Most
+==========  ======  =========  =========
+clk_core    SS      7.4 ps     92 ps
+clk_cfg     SS      7.4 ps     92 ps
+clk_core    FF      4.4 ps     46 ps
+clk_cfg     FF      4.4 ps     46 ps
+==========  ======  =========  =========
+
+The block meets setup at SS and hold at SS and FF, in both modes, at every
+pairing of the two ends (``make clock-pin-timing`` on the final layout of
+run 2026-12-20 layout D, recorded in the run record Clock pin transitions
+at layout D). Only the crossings between the two clocks move with the
+transitions. Their hold is thinnest with clk_core at the high end and
+clk_cfg at the low end, +9.7 ps at FF, on top of the 20 ps skew allowance
+of section 3.1.
+
 4. Resets
 =========
 

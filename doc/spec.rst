@@ -169,6 +169,69 @@ plus 20 ps). The constraints of both modes and the flow's carry it, so the
 block closes with it. The parent must hold the two pins within 20 ps of each
 other, as the integration notes state.
 
+5.1.1 Clock pin transition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parent's trees drive clk_core and clk_cfg with edges of their own, and
+the two need not be equal. A slower edge at a pin delays the root buffer of
+that clock's tree, and with it every register of the clock, so the
+transitions at the two pins move the crossings as the skew above does. The
+block is timed at both ends of the range derived here, with both pins at one
+end and with the pins at opposite ends.
+
+The low end is the fastest edge that a cell of the kit can deliver into a
+pin. The kit has no dedicated clock buffers, so its largest buffers were
+tried, each with a 5 ps edge at its input (the first index of the kit's
+tables), driving the pin's net of the final layout with the sign-off's
+extracted parasitics. The net of clk_core holds 0.79 fF of wire and the
+BUFx16f root buffer of the block's tree. The net of clk_cfg holds 0.24 fF of
+wire and a BUFx4. The rising transitions at the pins are given below.
+
+============  ======  ============  ===========  ============  ==========  ===========
+Pin           Corner  Net load      BUFx16f LVT  BUFx16f SLVT  BUFx24 LVT  BUFx24 SLVT
+============  ======  ============  ===========  ============  ==========  ===========
+clk_core      SS      2.41-3.05 fF  9.5 ps       9.0 ps        11.6 ps     11.6 ps
+clk_cfg       SS      0.62-0.76 fF  7.7 ps       7.5 ps        10.2 ps     10.3 ps
+clk_core      FF      2.86-3.50 fF  5.6 ps       6.0 ps        7.2 ps      8.3 ps
+clk_cfg       FF      0.70-0.84 fF  4.5 ps       5.0 ps        6.1 ps      7.4 ps
+============  ======  ============  ===========  ============  ==========  ===========
+
+The falling transitions are at most 0.1 ps faster and up to 2.5 ps slower.
+The low end is the fastest edge of either pin at each corner, rounded down
+to 0.1 ps, and is used for both pins.
+
+The high end is the sign-off's clock pin slew limit for ASAP7, 60 ps at the
+typical corner. The parent's tree is built and signed off to the same
+limit, and the integration notes require it at the block's two pins. The
+block's own tree sets no bound at the pins, because the root buffer of each
+tree regenerates the edge. The limit is carried to SS and FF through one stage of a tree, a buffer whose
+input edge is as slow as its output edge, loaded so that it gives exactly
+60 ps at typical. Two stages were tried, as given below.
+
+============  ==================  ========  ========
+Stage         Load at 60 ps, TT   SS        FF
+============  ==================  ========  ========
+BUFx4 LVT     28.6 fF             91.5 ps   43.6 ps
+BUFx12f LVT   77.1 fF             87.6 ps   45.9 ps
+============  ==================  ========  ========
+
+The high end is the slower of the two at each corner, rounded up to a whole
+ps. The range at each pin is then as given below.
+
+========  ========  ========
+Corner    Low end   High end
+========  ========  ========
+SS        7.4 ps    92 ps
+FF        4.4 ps    46 ps
+========  ========  ========
+
+All figures of this section come from ``make clock-pin-range`` on the final
+layout of run 2026-12-20 layout D and the parasitics that its sign-off
+extracted, in the sign-off timer with the kit's Liberty. Setup at SS and
+hold at SS and FF at the ends of the range are timed by ``make
+clock-pin-timing`` and recorded in the run record Clock pin transitions at
+layout D. The typical corner is not timed there.
+
 5.2 Resets
 ----------
 

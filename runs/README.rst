@@ -141,3 +141,12 @@ are ideal and wires are estimated from placement.
      - parent route: 20 (1.0 LEF), 0 (cut-out LEF)
      - 11,059.3 cells
      - pin_access.rst
+   * - 2026-12-20 clock pins
+     - layout D timed over the clock pin transition range, 5 cases x 2 modes
+     - +21.1 (sign-off timer, every case)
+     - 0
+     - +3.8 (sign-off timer, every case)
+     - not run
+     - not run
+     - 11,059.3 cells
+     - clock_pins.rst

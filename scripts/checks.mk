@@ -225,6 +225,9 @@ checks-faulty: $(filter $(LAYOUT_NETLIST),$(CHECK_NETLIST) $(SCAN_NETLIST))
 	$(call expect_failure,pin_access_faults,check-pin-access PIN_ACCESS_LEF=$(CHECK_FAULTY)/release_1_0.lef \
 	    PIN_ACCESS_WORK=$(CHECK_FAULTY)/pin_access)
 
+	$(call expect_failure,clock_pin_failing_endpoints,clock-pin-timing CLOCK_PIN_CORNERS=fast CLOCK_PIN_CASES=high-low \
+	    CLOCK_PIN_RANGE_fast=4.4:400 CLOCK_PIN_SPEF=$(BUILD)/final/$(DESIGN).spef CLOCK_PIN_WORK=$(CHECK_FAULTY)/clock_pins)
+
 	sed -E '0,/\["M9", [0-9.]+,/s//["M9", 0.500,/' $(POWER_TOML) > $(CHECK_FAULTY)/power.toml
 	@if $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory power-sources POWER_TOML=$(CHECK_FAULTY)/power.toml \
 	    > $(CHECK_FAULTY)/power_sources.out 2>&1; then \
