@@ -12,9 +12,10 @@ Tukuche-RFU integration notes
 Tukuche-RFU is delivered as a hard block for the decoder's top level, one
 instance for each inter-prediction pipe. It is flat on ASAP7, 208.98 x
 139.32 um, with its pins on the north and west edges, and is timed at
-1.06 GHz (943 ps) at SS (0.63 V, 100 C). The figures below are from run
-2026-12-20 layout D, release 1.0, which passed the sign-off command in full
-with 65,550 placed cells (make signoff on a clean clone of commit 44784e0).
+1.06 GHz (943 ps) at SS (0.63 V, 100 C). The figures below are from
+release 1.1, whose layout is run 2026-12-20 layout D of release 1.0 with new
+hand-off views. It passed the sign-off command in full with 65,550 placed
+cells (make signoff on a clean clone of commit a37043f).
 
 2. Views
 ========

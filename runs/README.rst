@@ -132,6 +132,15 @@ are ideal and wires are estimated from placement.
      - 0
      - 11,059.3 cells
      - closure.rst
+   * - 2026-12-20 views 1.1
+     - hand-off views of layout D, Liberty models and abstract check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 11,059.3 cells
+     - timing_model.rst
    * - 2026-12-20 pin_access
      - hand-off views of layout D, parent pin access run
      - not run
@@ -150,3 +159,12 @@ are ideal and wires are estimated from placement.
      - not run
      - 11,059.3 cells
      - clock_pins.rst
+   * - 2026-12-20 release 1.1
+     - make signoff from a clean clone, PASS; release run
+     - +21.1 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 11,059.3 cells
+     - release_1_1.rst

@@ -22,6 +22,10 @@ slack run on layout D.
 
     make clock-pin-timing CLOCK_PIN_SPEF=build/signoff/exp4/parasitics/SS.spef
 
+make signoff on a clean clone of commit a37043f, which runs the same target
+on the parasitics of its own sign-off run, gave every figure below again
+(3,763 s for the whole of make signoff).
+
 Each session loads one corner and reads the mode's constraints unchanged, so
 the 5% early and late derates, the 10% on the macros, the uncertainties with
 the 20 ps pin-to-pin allowance, and the port budgets from the mean clock
