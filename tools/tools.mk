@@ -68,3 +68,7 @@ SIM_GATE := -nospecify
 
 # Testbench runs in the four-state simulator
 SIM_FOUR_STATE = $(SIM_TOOL) sim
+
+# Options of the layout tool's own, which the flow's stages read
+export FLOW_TOOL_HOOK := tools/repair.tcl
+FLOW_COMMON += $(FLOW_TOOL_HOOK)
