@@ -15,16 +15,24 @@ create_clock -name clk_core -period 943 -waveform {0 471.5} [get_ports clk_core]
 # false path separates them.
 create_clock -name clk_cfg -period 1886 -waveform {0 943} [get_ports clk_cfg]
 
+# Hold carries a margin of 6 ps over the 8 ps uncertainty, for what a
+# parent's flat timing may read worse than the block alone (specification,
+# section 5.1.2).
 set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
+set_clock_uncertainty -hold  14 [all_clocks]
 
 # The parent may deliver the two clock pins up to 20 ps apart in either
 # direction (specification, section 5.1). An inter-clock uncertainty
 # replaces the clock's own on the crossing paths, so it holds the sum.
 set_clock_uncertainty -setup 48 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_clock_uncertainty -setup 48 -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
-set_clock_uncertainty -hold  28 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_clock_uncertainty -hold  28 -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_clock_uncertainty -hold  34 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold  34 -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+
+# The macros' model gives one hold time for every corner and slew, so their
+# input pins keep 11 ps over the 8 ps uncertainty (specification, section
+# 5.1.2). The uncertainty of a clock pin replaces the clock's own there.
+set_clock_uncertainty -hold  19 [get_pins {*u_macro/rclk *u_macro/wclk}]
 
 #==============================================================================
 # Mode
@@ -50,7 +58,9 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # The register file macros have a typical view only, so they get 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+# Their early clock-to-output also takes the kit's speed-up at FF (0.76),
+# so that hold from their outputs holds there (specification, section 5.1.2).
+set_timing_derate -early -cell_delay 0.68 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 #==============================================================================

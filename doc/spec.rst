@@ -232,6 +232,57 @@ hold at SS and FF at the ends of the range are timed by ``make
 clock-pin-timing`` and recorded in the run record Clock pin transitions at
 layout D. The typical corner is not timed there.
 
+5.1.2 Hold margin
+~~~~~~~~~~~~~~~~~
+
+Hold is signed off with a margin beyond the 8 ps uncertainty of the
+requirements, for two effects that the block's own sign-off does not see. A
+parent's flat timing reads hold inside a block worse than the block alone,
+by 4 to 6 ps on ASAP7 blocks of this size (the sign-off command's notes
+"closing: tool traps between a stock flow and sign-off", section "asap7, at
+20,000 cells and more"). The register file macros are timed with a model
+that has a typical view only, with one hold time of 50 ps for every clock
+and data slew at every corner, and one clock-to-output delay of 218 ps.
+
+The corners are scaled by the kit's gate delay, the mean of the first four
+table points of INVx2, BUFx4 and BUFx12f (LVT). FF is 0.76 to 0.79 of
+typical and SS 1.33 to 1.36, and the widest of the three (INVx2, 0.76 and
+1.36) is used. The margins are derived below, in ps at each corner.
+
+======================================  ====  ====  ====  ==========================================
+Part                                    FF    TT    SS    Basis
+======================================  ====  ====  ====  ==========================================
+Parent's flat timing                    6     8     11    upper end of 4 to 6 ps, taken at FF and
+                                                          scaled by gate delay (1.31 and 1.79)
+Macro hold time, corner                 0     0     18    50 ps at typical is about 38 ps at FF,
+                                                          which needs nothing, and 68 ps at SS
+Macro hold time, slew and variation     5     5     7     10% of the hold time at the corner, the
+                                                          allowance that the sign-off gives a
+                                                          typical-only view
+Paths into the macros' input pins       11    13    36    sum of the three
+Other paths                             6     8     11    parent's flat timing alone
+======================================  ====  ====  ====  ==========================================
+
+Paths from the macros' outputs start on the model's clock-to-output. At FF
+the array would give about 0.76 x 218 = 166 ps, where the 10% early derate
+gives 196 ps. The macros' early derate is therefore 0.68 (0.76 x 0.90) at
+every corner, which is pessimistic at TT and SS.
+
+The constraints of both modes hold the FF figures at every corner: a hold
+uncertainty of 14 ps on each clock, 34 ps between the two clocks (with the
+20 ps allowance of section 5.1), 19 ps at the macros' rclk and wclk pins,
+and the early derate of 0.68. The sign-off's hold slack is read against
+these. TT and SS need more, by the amounts below, and ``make
+check-hold-margin``, which make signoff runs, reads them from the
+sign-off's own hold slack of every end point in both modes.
+
+====================  ====  ====
+Class                 TT    SS
+====================  ====  ====
+Macro input pins      2     25
+Other end points      2     5
+====================  ====  ====
+
 5.2 Resets
 ----------
 

@@ -188,14 +188,37 @@ def liberty_table(liberty, output):
     print("first row of the first constraint table cut short by one value")
 
 
+# A sign-off run's TT and SS hold slacks, with one macro input pin of func
+# at SS moved to 10 ps, short of the margin at SS
+def hold(run, folder):
+    for mode in ("func", "shift"):
+        for corner in ("TT", "SS"):
+            source = os.path.join(run, "timing", mode, corner, "sta.tsv")
+            lines = read(source).split("\n")
+            if (mode, corner) == ("func", "SS"):
+                macro_pins = {line.split("\t")[1] for line in lines if line.startswith("macro_pin\t")}
+                for index, line in enumerate(lines):
+                    words = line.split("\t")
+                    if words[:2] == ["slack", "min"] and len(words) > 5 and words[5] in macro_pins:
+                        words[4] = "0.010000"
+                        lines[index] = "\t".join(words)
+                        print(f"hold slack of {words[5]} at SS set to 10 ps")
+                        break
+                else:
+                    raise MutateError(f"no macro pin slack in {source}")
+            target = os.path.join(folder, "timing", mode, corner, "sta.tsv")
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            write(target, "\n".join(lines))
+
+
 def main(arguments):
     faults = {"slvt": (slvt, 2), "depth": (depth, 2), "scan": (scan, 3), "reset": (reset, 2),
               "lef_pin": (lef_pin, 3), "liberty_arc": (liberty_arc, 3), "liberty_drop": (liberty_drop, 3),
-              "liberty_table": (liberty_table, 2)}
+              "liberty_table": (liberty_table, 2), "hold": (hold, 2)}
     if not arguments or arguments[0] not in faults or len(arguments) - 1 != faults[arguments[0]][1]:
         raise MutateError("usage: check_mutate.py slvt|depth NETLIST OUTPUT, scan NETLIST RECORD OUTPUT, "
                           "reset FILE_LIST FOLDER, lef_pin LEF PIN OUTPUT, liberty_arc|liberty_drop LIBERTY PIN "
-                          "OUTPUT, liberty_table LIBERTY OUTPUT")
+                          "OUTPUT, liberty_table LIBERTY OUTPUT, hold RUN FOLDER")
     function, _ = faults[arguments[0]]
     function(*arguments[1:])
     return 0

@@ -34,7 +34,7 @@ check_run = python3 scripts/check_run.py --log $(CHECK_LOGS)/$(1).log --seconds 
 CHECK_TARGETS := check-slvt check-read-depth check-overflow check-read-bus check-reset-x check-scan-shift
 
 .PHONY: checks $(CHECK_TARGETS) check-reset-x-rtl check-reset-x-netlist checks-faulty check-abstract \
-        check-pin-access
+        check-pin-access check-hold-margin
 
 #==============================================================================
 # All checks
@@ -122,6 +122,21 @@ PIN_ACCESS_WORK ?= $(CHECKS)/pin_access
 check-pin-access: | $(CHECK_LOGS)
 	@$(call check_run,pin_access_faults,0,900) \
 	    'CHECK_LEF=$(PIN_ACCESS_LEF) CHECK_OUT=$(PIN_ACCESS_WORK) $(PNR) scripts/check_pin_access.tcl'
+
+#==============================================================================
+# Hold margin beyond the constraints
+#==============================================================================
+
+# TT and SS need more hold margin than the constraints hold (specification,
+# section 5.1.2): CORNER:REST:MACRO in ps, read from a sign-off run's own
+# hold slack of every end point
+HOLD_MARGIN_RUN ?= build/signoff/$(DESIGN)
+HOLD_MARGINS    ?= TT:2:2 SS:5:25
+
+check-hold-margin: | $(CHECK_LOGS)
+	@$(call check_run,hold_margin_shortfalls,0,300) \
+	    'python3 -B scripts/check_hold_margin.py --run $(HOLD_MARGIN_RUN) \
+	    $(foreach margin,$(HOLD_MARGINS),--margin $(subst :, ,$(margin)))'
 
 #==============================================================================
 # Simulations
@@ -227,6 +242,11 @@ checks-faulty: $(filter $(LAYOUT_NETLIST),$(CHECK_NETLIST) $(SCAN_NETLIST))
 
 	$(call expect_failure,clock_pin_failing_endpoints,clock-pin-timing CLOCK_PIN_CORNERS=fast CLOCK_PIN_CASES=high-low \
 	    CLOCK_PIN_RANGE_fast=4.4:400 CLOCK_PIN_SPEF=$(BUILD)/final/$(DESIGN).spef CLOCK_PIN_WORK=$(CHECK_FAULTY)/clock_pins)
+
+	python3 scripts/check_mutate.py hold $(HOLD_MARGIN_RUN) $(CHECK_FAULTY)/hold_run
+	$(call expect_failure,hold_margin_shortfalls,check-hold-margin HOLD_MARGIN_RUN=$(CHECK_FAULTY)/hold_run)
+
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory power-components-faulty
 
 	sed -E '0,/\["M9", [0-9.]+,/s//["M9", 0.500,/' $(POWER_TOML) > $(CHECK_FAULTY)/power.toml
 	@if $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory power-sources POWER_TOML=$(CHECK_FAULTY)/power.toml \
