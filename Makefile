@@ -90,10 +90,21 @@ route_threads    := 8
 eco_script       := flow/eco.tcl
 eco_from         := route
 eco_settings     := ECO_ROUND=$(ECO_ROUND) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
-eco_extra         = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+eco_extra         = flow/extract.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 final_script     := flow/final.tcl
 final_from       := eco
 final_extra      := flow/merge_gds.py
+
+# Routed stages are extracted again by the open extractor, whose parasitics
+# the later stages and the hand-off views read.
+define extract_after
+	STAGE_OUT=$(@D) /usr/bin/time -f "%e s, %M kB" -o $(@D)/runtime_extract.txt \
+	    $(OPENROAD) -threads $(THREADS) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+endef
+
+route_extra       = flow/extract.tcl
+route_after       = $(extract_after)
+eco_after         = $(extract_after)
 
 # The ECO round reads sign-off's parasitics from ECO_SPEF_DIR where given,
 # and ECO_ROUND=1 asks for a round where nothing fails.
@@ -295,6 +306,32 @@ added-cells: $(BUILD)/final/done
 	python3 -B scripts/count_added_cells.py --flow $(BUILD) --measured $(ADDED) > $(ADDED)/added_cells.rpt
 	cat $(ADDED)/added_cells.rpt
 
+# Hold timing by end point, slack and clock arrivals, of the global route
+# stage's estimated wires against an extraction of the final layout (by
+# default the sign-off's), in the layout tool's timer with the flow's
+# constraints. It reads the layout as it stands and builds nothing.
+CORRELATION      := build/correlation
+CORRELATION_FLOW ?= $(BUILD)
+CORRELATION_SPEF ?= build/signoff/$(DESIGN)/parasitics/FF.spef
+
+hold-correlation:
+	@mkdir -p $(CORRELATION)
+	CORRELATION_DB=$(CORRELATION_FLOW)/groute/$(DESIGN).odb CORRELATION_WIRES=groute \
+	CORRELATION_OUT=$(CORRELATION)/groute.tsv $(PNR) scripts/hold_correlation.tcl > $(CORRELATION)/groute.log 2>&1
+	CORRELATION_DB=$(CORRELATION_FLOW)/final/$(DESIGN).odb CORRELATION_WIRES=$(CORRELATION_SPEF) \
+	CORRELATION_OUT=$(CORRELATION)/extracted.tsv $(PNR) scripts/hold_correlation.tcl > $(CORRELATION)/extracted.log 2>&1
+	python3 -B scripts/hold_correlation.py $(CORRELATION)/groute.tsv $(CORRELATION)/extracted.tsv \
+	    | tee $(CORRELATION)/correlation.rpt
+
+# Wire resistance and capacitance per layer of the final layout, fitted to
+# the routed length of each net, against the estimates of the kit's RC
+# script
+wire-rc-fit:
+	python3 -B scripts/wire_rc_fit.py $(CORRELATION_FLOW)/final/$(DESIGN).def $(CORRELATION_SPEF) \
+	    --rc-script $(KIT_DIR)/setRC.tcl
+
+.PHONY: hold-correlation wire-rc-fit
+
 # What CI runs: the flow through global placement with the chains stitched,
 # its floorplan check, the equivalence of its netlist with the RTL, and the
 # sign-off's early checks on that placement
@@ -347,6 +384,7 @@ signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
 	$(MAKE) --no-print-directory check-abstract || failed="$$failed check-abstract"; \
 	$(MAKE) --no-print-directory check-pin-access || failed="$$failed check-pin-access"; \
 	$(MAKE) --no-print-directory clock-pin-timing || failed="$$failed clock-pin-timing"; \
+	$(MAKE) --no-print-directory check-hold-margin || failed="$$failed check-hold-margin"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed (open items stand in signoff/pending)"; exit 1; fi
 
 # The bump feed points follow the final M9 straps. The committed file must be
@@ -362,6 +400,7 @@ power-sources-update: $(BUILD)/final/done
 	python3 -B scripts/power_sources.py $(BUILD)/final/$(DESIGN).def $(POWER_TOML)
 
 include scripts/checks.mk
+include scripts/power.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -8,3 +8,14 @@ source constraints/tukuche_rfu_func.sdc
 # branches are timed and get hold repair. The sign-off modes hold it by case
 # analysis.
 unset_case_analysis [get_ports scan_en]
+
+# Layout repairs hold to 1 ps over the sign-off's uncertainties, because the
+# router's timer reads hold up to 0.6 ps better than the sign-off's on the
+# same parasitics. Up to global routing the repair's own margin carries
+# hold_in_repair ps of them (flow settings): the router's repair meets that
+# margin with far fewer cells than the same ps of uncertainty.
+set in_repair [expr {[info exists ::hold_in_repair] ? $::hold_in_repair : 0}]
+set_clock_uncertainty -hold [expr {15 - $in_repair}] [all_clocks]
+set_clock_uncertainty -hold [expr {35 - $in_repair}] -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold [expr {35 - $in_repair}] -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_clock_uncertainty -hold [expr {20 - $in_repair}] [get_pins {*u_macro/rclk *u_macro/wclk}]

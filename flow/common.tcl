@@ -4,6 +4,11 @@
 
 source flow/settings.tcl
 
+# Options of the layout tool's own, from the tools' hook
+if {[info exists ::env(FLOW_TOOL_HOOK)] && $::env(FLOW_TOOL_HOOK) ne ""} {
+    source $::env(FLOW_TOOL_HOOK)
+}
+
 # The make stage may pin another count (the detailed router's)
 if {[info exists ::env(STAGE_THREADS)]} { set threads $::env(STAGE_THREADS) }
 set_thread_count $threads

@@ -4,6 +4,9 @@
 
 source flow/common.tcl
 
+# Up to global routing the repair carries part of the hold margin itself
+set hold_in_repair $hold_margin
+
 open_stage
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -198,7 +201,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 detailed_placement
 check_placement -verbose -report_file_name $stage_out/reports/placement.rpt

@@ -4,6 +4,9 @@
 
 source flow/common.tcl
 
+# Up to global routing the repair carries part of the hold margin itself
+set hold_in_repair $hold_margin
+
 open_stage
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

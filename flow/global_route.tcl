@@ -4,6 +4,9 @@
 
 source flow/common.tcl
 
+# Up to global routing the repair carries part of the hold margin itself
+set hold_in_repair $hold_margin
+
 # Behind the tree the clocks are propagated, and the port delays count from
 # their mean arrival.
 set clock_tree_built 1
@@ -32,7 +35,7 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_out/reports/congestion_repair.rpt

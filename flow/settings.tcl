@@ -182,14 +182,14 @@ set clock_wire_layer M5
 set corners         {slow fast}
 set setup_margin    0
 
-# Hold is repaired behind the clock tree, at both corners. The ECO works on
-# extracted wires, where the flow's slack came within 0.3 ps of the
-# sign-off's, so it repairs only what fails. With a margin of zero or more
-# the repair also pads every endpoint that meets hold by a few ps, and 1,034
-# of the 1,079 cells that the ECO of layout C added that way stood on
-# endpoints that met the 6 ps margin already.
-set hold_margin     6
-set eco_hold_margin -0.01
+# Hold is repaired behind the clock tree, at both corners, to the margins of
+# the constraints. Up to global routing the repair carries 6 ps of them as
+# its own margin, and pads only ends that miss it (hold_repair_options, from
+# the tools' hook). The ECO repairs on the open extraction, where only what
+# fails is padded.
+set hold_margin        6
+set eco_hold_margin    -0.01
+set hold_repair_options {}
 
 #==============================================================================
 # Clock tree
