@@ -258,16 +258,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", type=Path, default=Path("build/flow"))
     parser.add_argument("--design", default="tukuche_rfu")
-    parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--measured", type=Path, required=True,
                         help="folder of count_added_cells.tcl's tables")
     args = parser.parse_args()
     out = sys.stdout
-
-    found = re.search(r"^set hold_margin\s+([0-9.]+)", args.settings.read_text(), re.MULTILINE)
-    if not found:
-        raise ReportError(f"{args.settings}: no hold_margin")
-    margin = float(found.group(1))
 
     layouts = stage_cells(args.flow, args.design)
     born, added, removed = births(layouts)
@@ -367,8 +361,9 @@ def main():
 
     # Need of each cell when it was added, judged on the final wires: the
     # slack of its worst padded pin without the cells of its own stage and
-    # of later stages. The wire that a chain replaced is not added back.
-    buckets = ["violated", "under margin", "met margin"]
+    # of later stages, under the flow's constraints, which hold the hold
+    # margins. The wire that a chain replaced is not added back.
+    buckets = ["missed", "met"]
     delay = {row["cell"]: {scene: number(row[f"delay_{scene}_ps"]) for scene in ("slow", "fast")}
              for row in cells}
     need = {}
@@ -387,15 +382,15 @@ def main():
                     need[name] = (value, scene)
     counts = defaultdict(Counter)
     for name, (value, scene) in need.items():
-        bucket = buckets[0] if value < 0 else buckets[1] if value < margin else buckets[2]
+        bucket = buckets[0] if value < 0 else buckets[1]
         counts[classed[name]["class"]][(born[name][0], bucket)] += 1
         counts[classed[name]["class"]][scene] += 1
         counts["total"][(born[name][0], bucket)] += 1
         counts["total"][scene] += 1
     columns = [(stage, bucket) for stage in hold_stages for bucket in buckets]
     table(f"Hold cells by the slack of their worst padded pin without the cells of their own and "
-          f"later stages, on the final wires: below 0, below the {margin:g} ps margin, or above "
-          f"it; and the scene where that slack is lower",
+          f"later stages, on the final wires under the flow's constraints: missed (below 0) or met; "
+          f"and the scene where that slack is lower",
           ["class"] + [f"{stage}:{bucket.split()[0]}" for stage, bucket in columns] +
           ["slow", "fast"],
           [[hold_class] + [counts[hold_class][column] for column in columns] +
