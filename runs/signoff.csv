@@ -1,15 +1,15 @@
 name,figure,value
 tukuche_rfu,bench_cycles_per_block_1to1,32
 tukuche_rfu,bench_cycles_per_block_2to1,49
-tukuche_rfu,cell_area_um2,11059.3
+tukuche_rfu,cell_area_um2,11068.4
 tukuche_rfu,core_area_um2,27629.1
 tukuche_rfu,die_area_um2,29115.1
 tukuche_rfu,excepted_endpoints,0
 tukuche_rfu,exceptions,2
-tukuche_rfu,hold_slack_ns,0.003815
+tukuche_rfu,hold_slack_ns,0.000719
 tukuche_rfu,period_ns,0.943
-tukuche_rfu,power_mw,66.2223
-tukuche_rfu,setup_slack_ns,0.021122
+tukuche_rfu,power_mw,66.2719
+tukuche_rfu,setup_slack_ns,0.023763
 tukuche_rfu,synth_cells,58948
 tukuche_rfu,timed_endpoints,61926
-tukuche_rfu,wire_length_um,477918
+tukuche_rfu,wire_length_um,469451
