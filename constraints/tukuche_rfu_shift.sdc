@@ -30,7 +30,9 @@ set_clock_uncertainty -hold  34 -from [get_clocks clk_cfg]  -to [get_clocks clk_
 
 # The macros' model gives one hold time for every corner and slew, so their
 # input pins keep 11 ps over the 8 ps uncertainty (specification, section
-# 5.1.2). The uncertainty of a clock pin replaces the clock's own there.
+# 5.1.2). The uncertainty of a clock pin replaces the clock's own there, for
+# setup too, so setup is given again.
+set_clock_uncertainty -setup 28 [get_pins {*u_macro/rclk *u_macro/wclk}]
 set_clock_uncertainty -hold  19 [get_pins {*u_macro/rclk *u_macro/wclk}]
 
 #==============================================================================

@@ -270,8 +270,8 @@ every corner, which is pessimistic at TT and SS.
 
 The constraints of both modes hold the FF figures at every corner: a hold
 uncertainty of 14 ps on each clock, 34 ps between the two clocks (with the
-20 ps allowance of section 5.1), 19 ps at the macros' rclk and wclk pins,
-and the early derate of 0.68. The sign-off's hold slack is read against
+20 ps allowance of section 5.1), 19 ps at the macros' rclk and wclk pins
+(where setup keeps its 28 ps), and the early derate of 0.68. The sign-off's hold slack is read against
 these. TT and SS need more, by the amounts below, and ``make
 check-hold-margin``, which make signoff runs, reads them from the
 sign-off's own hold slack of every end point in both modes.
