@@ -13,9 +13,9 @@ Tukuche-RFU is delivered as a hard block for the decoder's top level, one
 instance for each inter-prediction pipe. It is flat on ASAP7, 208.98 x
 139.32 um, with its pins on the north and west edges, and is timed at
 1.06 GHz (943 ps) at SS (0.63 V, 100 C). The figures below are from
-release 1.1, whose layout is run 2026-12-20 layout D of release 1.0 with new
-hand-off views. It passed the sign-off command in full with 65,550 placed
-cells (make signoff on a clean clone of commit a37043f).
+release 1.2, whose layout is run 2026-12-20 layout E, signed off with the
+hold margin of section 3.4. It passed the sign-off command in full with
+65,451 placed cells (make signoff on a clean clone of commit b6874b7).
 
 2. Views
 ========
@@ -31,7 +31,7 @@ inputs. The setup and hold tables of the inputs carry the 5% derates of the
 constraints. The clock-to-output tables and the clock tree's delay do not,
 so the parent must apply its own 5% derates to the block's arcs, as it does
 to its own cells. With them, the outputs agree with flat timing within
-0.7 ps. The views are listed below with what each rests on.
+0.8 ps. The views are listed below with what each rests on.
 
 ==================  ===============================  ==========================================
 View                File                             Written from
@@ -41,7 +41,7 @@ LEF abstract        tukuche_rfu.lef                  final database, layers obst
 Liberty, SS         tukuche_rfu_SS.lib               final netlist and SPEF, SS libraries
 Liberty, FF         tukuche_rfu_FF.lib               final netlist and SPEF, FF libraries
 Netlist             tukuche_rfu.v                    final database
-SPEF                tukuche_rfu.spef                 extraction of the final layout
+SPEF                tukuche_rfu.spef                 final layout, extracted as the sign-off does
 SDC, func           tukuche_rfu_func.sdc             func constraints, every value resolved
 SDC, shift          tukuche_rfu_shift.sdc            shift constraints, every value resolved
 Pin list            tukuche_rfu_pins.txt             final database
@@ -106,9 +106,9 @@ covered by the tolerance, so it is reported.
 The layout tool's timer shortens the early delay of a gate whose inputs are
 driven by one net, as if they switched together, and the sign-off timer
 does not. The models are therefore written with that timer set to time such
-inputs one by one, so that they follow the sign-off timer. On layout D the
-check passes (make handoff of release 1.1). Every port figure lies within
-1.03 ps of flat timing, the input capacitances agree exactly, and the LEF
+inputs one by one, so that they follow the sign-off timer. On layout E the
+check passes (make handoff of release 1.2). Every port figure lies within
+1.08 ps of flat timing, the input capacitances agree exactly, and the LEF
 and the Liberty reads pass. The release 1.0 models, written without that
 setting, were up to 18.3 ps pessimistic in hold on twelve clk_cfg inputs.
 
@@ -129,13 +129,15 @@ pins within 20 ps of each other at SS and at FF, whichever of the two
 arrives first. The block's constraints carry this allowance as an
 inter-clock uncertainty on the crossing paths in both directions, on top of
 the uncertainty of each clock, as the specification derives in section 5.1.
-The uncertainties of both modes are given below.
+The uncertainties of both modes are given below. The hold figures hold the
+margin of section 3.4.
 
 ============================================  ========  ========
 Paths                                         Setup     Hold
 ============================================  ========  ========
-Within clk_core or within clk_cfg             28 ps     8 ps
-clk_core to clk_cfg and clk_cfg to clk_core   48 ps     28 ps
+Within clk_core or within clk_cfg             28 ps     14 ps
+clk_core to clk_cfg and clk_cfg to clk_core   48 ps     34 ps
+Into the macros' pins (at rclk and wclk)      28 ps     19 ps
 ============================================  ========  ========
 
 3.2 Insertion delay
@@ -143,20 +145,25 @@ clk_core to clk_cfg and clk_cfg to clk_core   48 ps     28 ps
 
 The insertion delay of each clock, from its pin to the clock pins of its
 registers, is given below at both corners (``make clock-report`` on the final
-layout of run 2026-12-20 layout D, with its extracted parasitics). The
-arrivals are midway between the early and the late arrival of each register.
-The ten macros hang on the clk_core tree.
+layout of run 2026-12-20 layout E, with its extraction, which is the
+sign-off's). The arrivals are midway between the early and the late arrival
+of each register. The ten macros hang on the clk_core tree.
 
 ==========  ======  ============  ========  ========  ========
 Clock       Corner  Sinks         Min ps    Mean ps   Max ps
 ==========  ======  ============  ========  ========  ========
-clk_core    SS      11,915 flops  260.7     267.8     282.2
-clk_core    SS      10 macros     264.5     267.3     271.3
-clk_cfg     SS      2,620 flops   258.8     262.3     266.9
-clk_core    FF      11,915 flops  156.1     161.6     171.6
-clk_core    FF      10 macros     158.0     159.7     162.3
-clk_cfg     FF      2,620 flops   154.1     157.7     161.6
+clk_core    SS      11,915 flops  218.3     225.2     235.4
+clk_core    SS      10 macros     223.9     227.2     231.4
+clk_cfg     SS      2,620 flops   223.4     228.1     232.3
+clk_core    FF      11,915 flops  132.3     138.3     147.8
+clk_core    FF      10 macros     136.3     138.6     142.4
+clk_cfg     FF      2,620 flops   133.0     139.3     144.2
 ==========  ======  ============  ========  ========  ========
+
+The tree of layout E has 945 buffers and reaches the flops 44.5 ps earlier
+at SS, on the mean, than the tree of release 1.1 (908 buffers), read with
+the sign-off's extraction of each layout. It was built on a new placement
+(runs/hold_repair.rst).
 
 The port budgets of the constraints count from the clock at a register near
 the mean arrival, not from the clock pin. The Liberty views count their arcs
@@ -184,11 +191,35 @@ clk_cfg     FF      4.4 ps     46 ps
 
 The block meets setup at SS and hold at SS and FF, in both modes, at every
 pairing of the two ends (``make clock-pin-timing`` on the final layout of
-run 2026-12-20 layout D, recorded in the run record Clock pin transitions
-at layout D). Only the crossings between the two clocks move with the
-transitions. Their hold is thinnest with clk_core at the high end and
-clk_cfg at the low end, +9.7 ps at FF, on top of the 20 ps skew allowance
-of section 3.1.
+run 2026-12-20 layout E, in make signoff of release 1.2). Only the
+crossings between the two clocks move with the transitions. Their hold is
+thinnest with clk_core at the high end and clk_cfg at the low end, +3.2 ps
+at FF, on top of the 20 ps skew allowance of section 3.1 and the 6 ps
+margin of section 3.4.
+
+3.4 Hold margin
+---------------
+
+Every hold check inside the block keeps a margin beyond the 8 ps
+uncertainty of the requirements, so that a parent's flat timing, which can
+read hold inside a block a few ps worse than the block alone, still passes.
+The checks at the macros' input pins keep more, because the macros' model
+has one hold time for every corner and slew. The margins below are derived
+in section 5.1.2 of the specification and met by the released layout.
+
+========================  ======  ======  ======
+End points                FF      TT      SS
+========================  ======  ======  ======
+Macro input pins          11 ps   13 ps   36 ps
+All other hold checks     6 ps    8 ps    11 ps
+========================  ======  ======  ======
+
+The constraints of both modes, and the resolved SDC of the views, carry the
+FF figures at every corner as the uncertainties of section 3.1, and the
+macros' early delay derate of 0.68, which covers their clock-to-output at
+FF. The parent's flat timing of the block with these constraints must
+therefore show no hold miss inside the block at FF. At TT and SS the
+block's sign-off keeps the larger figures (``make check-hold-margin``).
 
 4. Resets
 =========
@@ -260,7 +291,8 @@ scan on M4. The south and east edges have no pins.
 VDD and VSS are pins on M9, ten straps each, 1.6 um wide at a pitch of
 21.6 um, running north to south over the core. The centre of each VSS strap
 lies 2.64 um west of that of a VDD strap. The straps are given below by the
-x of their centres, from the final DEF of layout D.
+x of their centres, from the final DEF of layout E (the grid is that of
+every release).
 
 =====  =======================  ========  ======  =====================
 Pin    Centre x, k = 0 to 9     Width um  Straps  y span um
@@ -272,20 +304,42 @@ VDD    10.196 + 21.6 k um       1.6       10      2.151 to 137.876
 6.2 Workload power
 ------------------
 
-The workload power of the block was 66.2 mW in the sign-off of layout D,
-measured with the activity of the testbench's workload run. It divides as
-below.
+The workload power of the block was 66.27 mW in the sign-off of layout E,
+measured at the typical corner with the activity of the testbench's
+workload run. It divides as below.
 
 =======================================================  ==========
 Part                                                     Power
 =======================================================  ==========
-Ten macros, their Liberty power plus 2 mW each assumed    47.3 mW
-Standard cells and clock tree                             18.9 mW
-Total                                                     66.2 mW
+Ten macros, their Liberty power plus 2 mW each assumed    47.29 mW
+Standard cells                                            18.99 mW
+Total                                                     66.27 mW
 =======================================================  ==========
 
-The macros' share rests on their typical-only model and on the 2 mW that the
-specification assumes for each, so these figures are estimates.
+The standard cells' power divides by component as below, for release 1.1
+(layout D) and release 1.2 (layout E), from ``make power-components`` on the
+sign-off's power run of each layout, with the hold cells from ``make
+added-cells``. The clock tree holds its buffers and the clk_cfg root delays,
+and the clock gates are the ICG cells. Registers are the scan flip-flops, and
+combinational logic is every other cell.
+
+=====================  =======  =========  =======  =========
+Component              1.1      1.1        1.2      1.2
+                       cells    power      cells    power
+=====================  =======  =========  =======  =========
+Clock tree             912      3.92 mW    947      4.00 mW
+Clock gates            353      0.46 mW    353      0.48 mW
+Registers              14,535   8.23 mW    14,535   8.25 mW
+Hold cells             2,410    0.42 mW    1,995    0.34 mW
+Combinational logic    47,340   5.91 mW    47,621   5.91 mW
+Standard cells         65,550   18.94 mW   65,451   18.99 mW
+=====================  =======  =========  =======  =========
+
+Release 1.2 spends 86.8 uW less on hold cells, but its clock tree, built
+anew on a new placement, takes 83.6 uW more, and the standard cells 49.6 uW
+more in all. The macros' share rests on their typical-only model and on the
+2 mW that the specification assumes for each, so these figures are
+estimates.
 
 6.3 IR drop
 -----------
@@ -301,10 +355,10 @@ signoff/tukuche_rfu.power.toml. The drops and the share left to the parent
 are given below.
 
 =====  ================================  ========  ======================
-Rail   Block, sign-off of layout D       Limit     Left to the parent
+Rail   Block, sign-off of layout E       Limit     Left to the parent
 =====  ================================  ========  ======================
-VDD    2.22% (15.5 mV)                   3%        0.78%
-VSS    1.89% (13.2 mV)                   3%        1.11%
+VDD    2.21% (15.5 mV)                   3%        0.79%
+VSS    1.88% (13.2 mV)                   3%        1.12%
 =====  ================================  ========  ======================
 
 The worst point of both rails is at the macro u_win_buf.g_slice[2].u_sram_odd.
@@ -407,6 +461,9 @@ pins do not rest on that, because a parent's router may take a pin inside
 an obstruction on its own layer as blocked. The cut-out LEF is the one written
 by make handoff from the final layout of layout D with the change of
 section 7.2 (commit bb0673d and the change). Only this router was run on it.
+Layout E has the same pins, so make handoff wrote the same LEF for release
+1.2, and the run passed on it again (0 of 456 pins without access, 0
+markers).
 
 8. Scan
 =======
@@ -419,24 +476,24 @@ the clk_cfg registers. Every stage inverts, because the kit's scan flip-flop
 has an inverted output only. A chain of even length delivers its input true
 and one of odd length delivers it inverted. Repair put pairs of inverters on
 some chain nets, which leave the parity as it is. The chains are given
-below, from the scan chain list of run 2026-12-20 layout D
+below, from the scan chain list of run 2026-12-20 layout E
 (handoff/tukuche_rfu_scan_chains.txt), which is traced through the final
 netlist and checked against the chain record of the clock tree stage.
 
 =====  ========  ===========  ============  ======  ===========  ==========
 Chain  Clock     Scan in      Scan out      Length  Inversions   Output
 =====  ========  ===========  ============  ======  ===========  ==========
-0      clk_core  scan_in[0]   scan_out[0]   1,702   1,704        true
-1      clk_core  scan_in[1]   scan_out[1]   1,702   1,706        true
-2      clk_core  scan_in[2]   scan_out[2]   1,702   1,716        true
-3      clk_core  scan_in[3]   scan_out[3]   1,702   1,706        true
-4      clk_core  scan_in[4]   scan_out[4]   1,702   1,704        true
-5      clk_core  scan_in[5]   scan_out[5]   1,702   1,712        true
+0      clk_core  scan_in[0]   scan_out[0]   1,702   1,702        true
+1      clk_core  scan_in[1]   scan_out[1]   1,702   1,702        true
+2      clk_core  scan_in[2]   scan_out[2]   1,702   1,702        true
+3      clk_core  scan_in[3]   scan_out[3]   1,702   1,702        true
+4      clk_core  scan_in[4]   scan_out[4]   1,702   1,702        true
+5      clk_core  scan_in[5]   scan_out[5]   1,702   1,704        true
 6      clk_core  scan_in[6]   scan_out[6]   1,703   1,705        inverted
 7      clk_cfg   scan_in[7]   scan_out[7]   2,620   2,620        true
 =====  ========  ===========  ============  ======  ===========  ==========
 
-The scan shift simulation of the project's checks on layout D shifted every
+The scan shift simulation of the project's checks on layout E shifted every
 chain of the final netlist with these parities and no mismatch.
 
 scan_en reaches the flip-flops through a buffer tree built with at most 64
@@ -446,13 +503,13 @@ of the 10 ns period.
 9. Limits of the sign-off
 =========================
 
-The sign-off of layout D passed, but some of its checks rest on samples,
+The sign-off of layout E passed, but some of its checks rest on samples,
 simulation or assumed figures, as listed below.
 
 * DRC: the deck checked 59 of the die's 294 windows. The others were not
   checked.
 * Equivalence: the sign-off command's comparison of the final netlist with
-  the RTL settled 1,156 of its 45,277 compare points, in the address
+  the RTL settled 1,153 of its 45,277 compare points, in the address
   generator's multiplier inputs, on 20,000 random cycles rather than by
   proof. The project's own equivalence run proved the stitched netlist, taken
   after global placement, equal to the RTL in full (CI of commit 44784e0).
@@ -462,10 +519,11 @@ simulation or assumed figures, as listed below.
   (README, section 1, and the testbench description, section 5).
 * Power and IR drop rest on the macros' typical-only views and 2 mW for each
   macro, so both are estimates, as are the Liberty arcs through the macros.
-* Hold: the worst hold slack is +3.8 ps at FF, on a read address pin of a
-  macro, whose 50 ps hold requirement comes from its typical-only model.
-  It is the first pin to check in the parent's flat timing, which this
-  project has not run.
+* Hold: the margins of section 3.4 are derived from the sign-off command's
+  notes on flat timing of ASAP7 blocks and from the kit's gate delays, not
+  from a flat timing run of this block in a parent, which this project has
+  not made. The thinnest hold checks are at the macros' write data pins,
+  +0.7 ps over their 11 ps margin at FF.
 * Abstract: the Liberty views follow the sign-off timer, which times every
   input of a gate alone. Where one net drives several inputs of a gate, the
   layout tool's timer reads the early delay shorter, and under the port

@@ -168,3 +168,30 @@ are ideal and wires are estimated from placement.
      - 0
      - 11,059.3 cells
      - release_1_1.rst
+   * - 2026-12-20 hold trials (g1, g3, c12, x1, x2, s1, v2 to v5)
+     - GDS from the stage named in hold_repair.rst; s1 through the sign-off's slack checks
+     - +16.8 to +28.0 (layout tool)
+     - 0
+     - g3, s1, v5: 0 or more against the new margins; g1, c12: 38 and 138 ends short (sign-off timer)
+     - 0, but v5: 1 (M2)
+     - 0
+     - 11,170.5 to 11,247.3 with taps (layout tool)
+     - hold_repair.rst
+   * - 2026-12-20 layout E
+     - GDS, full sign-off with the hold margin
+     - +23.8 (sign-off)
+     - 0
+     - +0.7 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,068.4 cells
+     - hold_repair.rst
+   * - 2026-12-20 release 1.2
+     - make signoff from a clean clone, PASS; release run
+     - +23.8 (sign-off)
+     - 0
+     - +0.7 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,068.4 cells
+     - release_1_2.rst
