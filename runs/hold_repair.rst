@@ -275,7 +275,9 @@ setup repair outweigh the hold cells saved (section 5). The trials were
 judged on the layout tool's figures and the sign-off timer; s1 went through
 the sign-off command's slack, electrical and constraint checks only, v5 and
 layout E through the full sign-off. No parent timed the block flat. ``make
-check-hold-margin`` was seen to fail on a copy of the sign-off's slacks with
-one macro pin at 10 ps at SS, and ``make power-components`` on a power
-table without one hold cell; the full ``make checks-faulty`` was not run on
-layout E.
+checks-faulty`` on the working build of layout E passed: every own check
+failed on its faulty input, among them ``make check-hold-margin`` on a copy
+of the sign-off's slacks with one macro pin at 10 ps at SS, ``make
+power-components`` on a power table without one hold cell, and the clock pin
+timing with clk_core's edge at 400 ps, which now fails by 10.0 ps on 190
+endpoints (0.9 ps in release 1.1).
