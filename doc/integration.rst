@@ -534,3 +534,38 @@ simulation or assumed figures, as listed below.
   alone, which also reached the pins of the release 1.0 abstract inside
   their obstructions, so the pin clearance rests on the kit's spacing rule
   and on the narrower trials of that run.
+
+10. ECO revision (release 1.3)
+==============================
+
+Release 1.3 is a functional ECO made on the routed database of release 1.2.
+It reports a header byte of 0 in an OKAY beat, an empty tile, with a sticky
+flag of its own, STATUS.HDR_EMPTY at bit 6, in place of STATUS.HDR_BAD, and its
+ID reads 0x5246_0101 (interface description, sections 3.1 and 3.3). The
+samples, their order and tags, the read requests and the cycles per block are
+those of release 1.2 for every input.
+
+The pins, their order, the outline, the power grid and the clock ports are
+those of release 1.2, and the abstract LEF and the pin list of release 1.3 are
+equal to those of release 1.2. The parent's floorplan, pin access and grid
+therefore stay as they are. The parent changes only the following:
+
+* the views, which it takes from handoff/eco/ in place of those in handoff/
+* the register map, as given below, in the software that drives the block
+
+The register map of the two revisions differs in the fields below.
+
+==========  ===============  ==========================  ==========================
+Register    Field            Release 1.2                 Release 1.3
+==========  ===============  ==========================  ==========================
+ID          [31:0]           0x5246_0100                 0x5246_0101
+STATUS      [6] HDR_EMPTY    not a field, reads 0        set by a header byte of 0
+                                                         in an OKAY beat
+STATUS      [2] HDR_BAD      set by a header byte of 0   set by a header byte of 4
+                             or 4 to 255                 to 255
+==========  ===============  ==========================  ==========================
+
+Software tells the revisions apart by the ID. HDR_EMPTY is cleared by writing
+1 to it, like the other flags, so software that clears STATUS with a mask of
+bits 0 to 5 must add bit 6 for release 1.3. The figures in sections 1 to 9 are
+those of release 1.2.

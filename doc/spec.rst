@@ -36,6 +36,14 @@ now carries the prediction block's origin and the 8x8 block's offset in it
 constraints that synthesis reads, and its netlist of 58,958 cells starts the
 outline at 45.86%.
 
+Release 1.3 is an ECO revision of release 1.2, made as a functional ECO on
+the routed database of release 1.2. The frozen RTL stays as it is, and the RTL
+change is kept as a patch to a copy of it. Release 1.3 flags a header byte of
+0 in an OKAY beat, an empty tile, with STATUS.HDR_EMPTY in place of
+STATUS.HDR_BAD, and reads a new ID value (interface description, sections 1
+and 3). Its samples, read requests and cycles per block are those of release
+1.2.
+
 
 2. Data flow
 ============
@@ -79,6 +87,30 @@ rfu_out         Beat packing, pred_last, pred_tag and the output register
 rfu_sram_64x64  Macro wrapper with gated read and write clocks
 rfu_clk_gate    Clock gate wrapper
 ==============  ==============================================================
+
+The header store of rfu_addr_gen holds the header bytes of footprints whose
+tiles wait to be requested, in sixteen rows of four tiles with a three-bit code
+for each tile. The code is written from the header beat and read when the tile
+is dispatched. Release 1.3 keeps the three bits and assigns the codes anew, so
+that an empty tile has a code of its own. The codes of both revisions are
+given below.
+
+========================  =============================  ==============
+Header byte h, response   Release 1.2                    Release 1.3
+========================  =============================  ==============
+1 to 3, OKAY              {1, h[1:0]}                    {1, h[1:0]}
+4 to 255, OKAY            3'b100                         3'b100
+0, OKAY                   3'b100                         3'b000
+any, error response       {0, h[1:0]} for h of 1 to 3,   3'b011
+                          else 3'b000
+========================  =============================  ==============
+
+In both revisions a tile is read only when bit 2 is set and bits 1 to 0 are
+not 0. Release 1.2 takes bit 2 clear as an error response. Release 1.3 takes
+bit 2 clear with bit 0 set as an error response and bit 2 clear with bit 0
+clear as an empty tile, and does not use 3'b001 and 3'b010. The dispatched
+tile's case is held in item_fill and item_resp_err, and in release 1.3 also
+in item_empty, from which the events of section 5.1 are raised.
 
 3. Window buffer
 ================
@@ -139,9 +171,25 @@ macro model charges 1.345 pJ for every clock edge.
 
 Events of the clk_core domain that set a STATUS flag are held over two
 clk_core cycles, so that exactly one clk_cfg edge takes them whichever phase
-they start on. No clk_cfg strobe crosses to clk_core. CTRL.ENABLE and the
-configuration registers are levels, read by the command interface at the
-acceptance edge.
+they start on. Each event is a one-cycle pulse from a register of its unit.
+The event stretch of rfu_cfg_regs, on clk_core, ORs it with event_delayed,
+its copy one cycle late, into event_held, and the status bit takes event_held
+at a clk_cfg edge. Each crossing is a synchronous path between the
+phase-aligned clocks, timed with the inter-clock uncertainty below, and has
+no synchronizer. The crossings are listed below.
+
+==============  =============================  ========================  ====================  =========
+Flag            Event register, clk_core       Stretch register          Status bit, clk_cfg   Release
+==============  =============================  ========================  ====================  =========
+HDR_BAD         u_addr_gen.evt_hdr_bad         u_cfg_regs.event_held[0]  u_cfg_regs.status[2]  1.2, 1.3
+HDR_RESP_ERR    u_addr_gen.evt_hdr_resp_err    u_cfg_regs.event_held[1]  u_cfg_regs.status[3]  1.2, 1.3
+TILE_RESP_ERR   u_tile_dec.evt_tile_resp_err   u_cfg_regs.event_held[2]  u_cfg_regs.status[4]  1.2, 1.3
+WIDTH_OVERFLOW  u_tile_dec.evt_width_overflow  u_cfg_regs.event_held[3]  u_cfg_regs.status[5]  1.2, 1.3
+HDR_EMPTY       u_addr_gen.evt_hdr_empty       u_cfg_regs.event_held[4]  u_cfg_regs.status[6]  1.3 (ECO)
+==============  =============================  ========================  ====================  =========
+
+No clk_cfg strobe crosses to clk_core. CTRL.ENABLE and the configuration
+registers are levels, read by the command interface at the acceptance edge.
 
 The two clocks enter on separate pins, and the parent cannot deliver them
 with zero skew. The allowance for the skew between the clk_core and clk_cfg
