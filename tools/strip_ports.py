@@ -16,10 +16,12 @@ def strip(text, ports):
         if port not in names:
             sys.exit("strip_ports: no port %s in the module header" % port)
         names.remove(port)
-        # Declaration and the assigns that drive it
+        # The port becomes a wire, so that a cell or assign that drives it
+        # still names a declared net
         name = re.escape(port)
-        text = re.sub(r"^\s*output\s+(\[[^\]]*\]\s*)?%s\s*;\s*\n" % name, "", text, flags=re.M)
-        text = re.sub(r"^\s*assign\s+%s(\[\d+\])?\s*=.*;\s*\n" % name, "", text, flags=re.M)
+        text, count = re.subn(r"^(\s*)output(\s+(\[[^\]]*\]\s*)?%s\s*;)" % name, r"\1wire\2", text, flags=re.M)
+        if count != 1:
+            sys.exit("strip_ports: no single declaration of output %s" % port)
     listed = ",\n    ".join(names)
     return text[:header.start(1)] + listed + text[header.end(1):]
 

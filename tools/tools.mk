@@ -26,16 +26,16 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1; $(PNR_TOOL) -version 2>&1
 # it runs in the real build folder with its inputs one folder below. Scan is
 # held off, and the scan outputs, which the RTL ties low, are left out of both
 # designs.
-EQ_DIR  = $(realpath build)/flow/equivalence
 EQ_LIBS = $(shell echo 'source flow/settings.tcl; puts [join $$slow_libs]' | FLOW_HOME=$(FLOW_HOME) tclsh)
 
-equivalence: $(BUILD)/stitch/done $(BUILD)/synth/done
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
+# $(call equivalence_run,folder,RTL files,netlist,synthesis stages)
+define equivalence_run
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
-	python3 tools/strip_ports.py $(BUILD)/stitch/$(DESIGN).v $(EQ_DIR)/in/net.v scan_out
-	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1
+	python3 tools/strip_ports.py $(3) $(1)/in/net.v scan_out
+	cp -r $(4) $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -52,11 +52,19 @@ equivalence: $(BUILD)/stitch/done $(BUILD)/synth/done
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equivalence.log'"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1200"; } > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQ_TOOL) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	tail -1 $(EQ_DIR)/run.log
+	  echo "budget_wall_s: 1200"; } > $(1)/job.yaml
+	cd $(1) && $(EQ_TOOL) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $(1)/run.log
+endef
 
-.PHONY: equivalence
+equivalence: $(BUILD)/stitch/done $(BUILD)/synth/done
+	$(call equivalence_run,$(realpath build)/flow/equivalence,$(RTL),$(BUILD)/stitch/$(DESIGN).v,$(BUILD)/synth/stages)
+
+# The ECO's final netlist against the patched RTL
+eco-equivalence: $(ECO_BUILD)/final/done $(ECO_BUILD)/synth/done
+	$(call equivalence_run,$(realpath build)/eco/equivalence,$(addprefix $(ECO_SRC)/,$(RTL_NAMES)),$(ECO_BUILD)/final/$(DESIGN).v,$(ECO_BUILD)/synth/stages)
+
+.PHONY: equivalence eco-equivalence
 
 SIM_TOOL := poppy
 
