@@ -259,8 +259,10 @@ CLOCK_PIN_TIMER      ?= sta -no_splash -exit
 CLOCK_PIN_SPEF       ?= build/signoff/$(DESIGN)/parasitics/SS.spef
 CLOCK_PIN_LAYOUT     := CLOCK_PIN_NETLIST=$(BUILD)/final/$(DESIGN).v CLOCK_PIN_SPEF=$(CLOCK_PIN_SPEF)
 
+CLOCK_PIN_DESIGN     ?= $(BUILD)/final/$(DESIGN).v
+
 clock-pin-timing: $(BUILD)/final/done
-	python3 -B scripts/clock_pin_timing.py --netlist $(BUILD)/final/$(DESIGN).v --spef $(CLOCK_PIN_SPEF) \
+	python3 -B scripts/clock_pin_timing.py --netlist $(CLOCK_PIN_DESIGN) --spef $(CLOCK_PIN_SPEF) \
 	    --work $(CLOCK_PIN_WORK) --jobs $(CLOCK_PIN_JOBS) --cases "$(CLOCK_PIN_CASES)" --timer "$(CLOCK_PIN_TIMER)" \
 	    $(foreach corner,$(CLOCK_PIN_CORNERS),--range $(corner) $(subst :, ,$(CLOCK_PIN_RANGE_$(corner))))
 
@@ -338,13 +340,15 @@ wire-rc-fit:
 ci-flow: stitch
 	$(MAKE) check-floorplan PLACED=stitch
 
-# The sign-off command's RTL checks and the layout run side by side, four
-# threads each.
+# The sign-off command's RTL checks, the ECO revision's bench on its patched copy
+# and the layout run side by side, four threads each.
 ci: model-check
 	$(MAKE) -j 2 --output-sync=target ci-rtl ci-layout
 
 ci-rtl:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
+	$(MAKE) eco-src
+	signoff run signoff/$(DESIGN)_eco.toml --only design,bench -j $(THREADS) --out build/signoff/ci_eco
 
 ci-layout:
 	$(MAKE) ci-flow
@@ -376,7 +380,8 @@ model-check:
 # over the clock pin transition range on the same layout, the last with the
 # sign-off's parasitics. Each part runs whatever the others give, and the
 # target fails if any of them fails. Open items stand in signoff/pending.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The ECO revision follows,
+# built on release 1.2's layout and judged by its own configuration.
 signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
@@ -385,15 +390,17 @@ signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
 	$(MAKE) --no-print-directory check-pin-access || failed="$$failed check-pin-access"; \
 	$(MAKE) --no-print-directory clock-pin-timing || failed="$$failed clock-pin-timing"; \
 	$(MAKE) --no-print-directory check-hold-margin || failed="$$failed check-hold-margin"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed (open items stand in signoff/pending)"; exit 1; fi
 
 # The bump feed points follow the final M9 straps. The committed file must be
 # what the generator writes from this layout.
 POWER_TOML ?= signoff/$(DESIGN).power.toml
+POWER_DEF  ?= $(BUILD)/final/$(DESIGN).def
 
 power-sources: $(BUILD)/final/done
-	python3 -B scripts/power_sources.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/power.toml
-	cmp $(BUILD)/final/power.toml $(POWER_TOML) || \
+	python3 -B scripts/power_sources.py $(POWER_DEF) $(dir $(POWER_DEF))power.toml
+	cmp $(dir $(POWER_DEF))power.toml $(POWER_TOML) || \
 	    { echo "$(POWER_TOML) differs from the layout's straps: run make power-sources-update"; exit 1; }
 
 power-sources-update: $(BUILD)/final/done
@@ -401,6 +408,7 @@ power-sources-update: $(BUILD)/final/done
 
 include scripts/checks.mk
 include scripts/power.mk
+include eco/eco.mk
 
 clean-flow:
 	rm -rf $(BUILD)
