@@ -560,7 +560,8 @@ def main():
 
     # Every net of the layout by its value. A gate's output is preferred to
     # a register's, and both to a buffer's, so that the patch taps no hold
-    # chain where it can avoid one. Clock and scan nets are left out.
+    # chain where it can avoid one. Clock and scan nets are left out, and so
+    # are the ports, which are read through their input buffers.
     candidates = defaultdict(list)
     for net, (name, pin) in layout.driver.items():
         master = layout.netlist.instances[name][0]
@@ -573,9 +574,6 @@ def main():
             continue
         order = 2 if is_buffer(master) else (1 if is_register(master) else 0)
         candidates[value].append((order, net))
-    for port, direction in layout.netlist.ports.items():
-        if direction == "input" and not port.startswith(("clk", "scan")):
-            candidates[layout.value(port)].append((1, port))
     for value in candidates:
         candidates[value] = [net for _, net in sorted(candidates[value])[:4]]
 
