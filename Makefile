@@ -371,6 +371,9 @@ model-check:
 	git diff --exit-code --stat -- tests/cases
 
 
+# ECO revision: patched copy, layout, views and checks
+include eco/eco.mk
+
 #==============================================================================
 # Sign-off
 #==============================================================================
@@ -380,18 +383,25 @@ model-check:
 # over the clock pin transition range on the same layout, the last with the
 # sign-off's parasitics. Each part runs whatever the others give, and the
 # target fails if any of them fails. Open items stand in signoff/pending.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The ECO revision follows,
-# built on release 1.2's layout and judged by its own configuration.
-signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The ECO revision, built on
+# release 1.2's layout and judged by its own configuration, is signed off
+# beside it, seven threads each.
+SIGNOFF_JOBS ?= 7
+
+signoff: $(BUILD)/final/done $(HANDOFF)/done $(ECO_BUILD)/final/done $(ECO_HANDOFF)/done
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target release-signoff eco-signoff
+
+release-signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(BUILD)/final/$(DESIGN).def || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-abstract || failed="$$failed check-abstract"; \
 	$(MAKE) --no-print-directory check-pin-access || failed="$$failed check-pin-access"; \
 	$(MAKE) --no-print-directory clock-pin-timing || failed="$$failed clock-pin-timing"; \
 	$(MAKE) --no-print-directory check-hold-margin || failed="$$failed check-hold-margin"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed (open items stand in signoff/pending)"; exit 1; fi
+
+.PHONY: release-signoff
 
 # The bump feed points follow the final M9 straps. The committed file must be
 # what the generator writes from this layout.
@@ -408,7 +418,6 @@ power-sources-update: $(BUILD)/final/done
 
 include scripts/checks.mk
 include scripts/power.mk
-include eco/eco.mk
 
 clean-flow:
 	rm -rf $(BUILD)

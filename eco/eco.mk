@@ -181,7 +181,7 @@ eco-frozen-update: $(ECO_BUILD)/changes/done
 #==============================================================================
 
 # The project's checks with the ECO's layout, chains, views and sign-off run
-ECO_SIGNOFF    := build/signoff/$(DESIGN)_eco
+ECO_SIGNOFF    ?= build/signoff/$(DESIGN)_eco
 ECO_CHECK_VARS := CHECKS=build/checks_eco CHECK_LAYOUT=$(ECO_BUILD)/final/$(DESIGN).def \
                   CHAIN_RECORD=$(ECO_BUILD)/function/reports/scan_chains.txt \
                   GROUTE_DB=$(ECO_BUILD)/function/$(DESIGN).odb ROUTED_DEF=$(ECO_BUILD)/final/$(DESIGN).def \
@@ -232,11 +232,13 @@ eco-handoff-update: $(ECO_HANDOFF)/done
 #==============================================================================
 
 # The sign-off command on the ECO's configuration, then the project's own
-# checks on the ECO's layout, as release 1.2's are run. Each part runs
-# whatever the others give.
+# checks on the ECO's layout, as release 1.2's are run, and the ECO's own:
+# the change list, the bench against release 1.2's RTL and the mutants of
+# the changed lines. Each part runs whatever the others give.
 eco-signoff: $(ECO_BUILD)/final/done $(ECO_HANDOFF)/done
 	@failed=""; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN)_eco.toml -D eco=$(ECO_BUILD) -D frozen=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(ECO_SIGNOFF) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory power-sources POWER_DEF=$(ECO_BUILD)/final/$(DESIGN).def || failed="$$failed power-sources"; \
 	$(MAKE) --no-print-directory eco-changes || failed="$$failed eco-changes"; \
 	$(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
@@ -245,6 +247,9 @@ eco-signoff: $(ECO_BUILD)/final/done $(ECO_HANDOFF)/done
 	$(MAKE) --no-print-directory clock-pin-timing CLOCK_PIN_DESIGN=$(ECO_BUILD)/final/$(DESIGN).v \
 	    CLOCK_PIN_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef CLOCK_PIN_WORK=build/clock_pins_eco || failed="$$failed clock-pin-timing"; \
 	$(MAKE) --no-print-directory check-hold-margin $(ECO_CHECK_VARS) || failed="$$failed check-hold-margin"; \
+	$(MAKE) --no-print-directory eco-bench-frozen || failed="$$failed eco-bench-frozen"; \
+	$(MAKE) --no-print-directory eco-mutants || failed="$$failed eco-mutants"; \
+	$(MAKE) --no-print-directory eco-changes-faulty || failed="$$failed eco-changes-faulty"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
 
 .PHONY: eco-signoff
