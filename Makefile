@@ -385,11 +385,12 @@ include eco/eco.mk
 # target fails if any of them fails. Open items stand in signoff/pending.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The ECO revision, built on
 # release 1.2's layout and judged by its own configuration, is signed off
-# beside it, seven threads each.
-SIGNOFF_JOBS ?= 7
+# beside it, six threads each, and the mutants of its changed lines run
+# beside both.
+SIGNOFF_JOBS ?= 6
 
 signoff: $(BUILD)/final/done $(HANDOFF)/done $(ECO_BUILD)/final/done $(ECO_HANDOFF)/done
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target release-signoff eco-signoff
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target release-signoff eco-signoff eco-mutants
 
 release-signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
 	@failed=""; \

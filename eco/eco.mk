@@ -233,8 +233,9 @@ eco-handoff-update: $(ECO_HANDOFF)/done
 
 # The sign-off command on the ECO's configuration, then the project's own
 # checks on the ECO's layout, as release 1.2's are run, and the ECO's own:
-# the change list, the bench against release 1.2's RTL and the mutants of
-# the changed lines. Each part runs whatever the others give.
+# the change list and the bench against release 1.2's RTL. Each part runs
+# whatever the others give. make signoff runs the mutants of the changed
+# lines beside it.
 eco-signoff: $(ECO_BUILD)/final/done $(ECO_HANDOFF)/done
 	@failed=""; \
 	signoff run signoff/$(DESIGN)_eco.toml -D eco=$(ECO_BUILD) -D frozen=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
@@ -248,7 +249,6 @@ eco-signoff: $(ECO_BUILD)/final/done $(ECO_HANDOFF)/done
 	    CLOCK_PIN_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef CLOCK_PIN_WORK=build/clock_pins_eco || failed="$$failed clock-pin-timing"; \
 	$(MAKE) --no-print-directory check-hold-margin $(ECO_CHECK_VARS) || failed="$$failed check-hold-margin"; \
 	$(MAKE) --no-print-directory eco-bench-frozen || failed="$$failed eco-bench-frozen"; \
-	$(MAKE) --no-print-directory eco-mutants || failed="$$failed eco-mutants"; \
 	$(MAKE) --no-print-directory eco-changes-faulty || failed="$$failed eco-changes-faulty"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
 
