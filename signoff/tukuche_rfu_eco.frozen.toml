@@ -149,11 +149,8 @@ except = [
     "remap7868",
     "remap7869",
     "u_addr_gen.evt_hdr_empty$_SDFF_PP0_",
-    "u_addr_gen.g_store[4].tiles[6]$_DFF_P_",
-    "u_addr_gen.g_store[5].tiles[6]$_DFF_P_",
     "u_addr_gen.hw_ptr[0]$_SDFFE_PP0P_",
     "u_addr_gen.hw_ptr[1]$_SDFFE_PP0P_",
-    "u_addr_gen.hw_ptr[2]$_SDFFE_PP0P_",
     "u_addr_gen.item_empty$_DFFE_PP_",
     "u_cfg_regs.event_delayed[4]$_SDFF_PP0_",
     "u_cfg_regs.event_held[4]$_SDFF_PP0_",
