@@ -265,3 +265,22 @@ eco-changes-faulty: $(ECO_BUILD)/final/done
 	@echo "eco-changes-faulty: the moved stripe failed the change list, as it must"
 
 .PHONY: eco-changes-faulty
+
+#==============================================================================
+# Power by component
+#==============================================================================
+
+# The standard cells' workload power of the ECO's layout by component, as
+# make power-components gives it for release 1.2, after make eco-signoff
+ECO_ADDED := build/added_cells_eco
+
+eco-power-components: $(ECO_BUILD)/final/done
+	@mkdir -p $(ECO_ADDED)
+	ADDED_DEF=$(ECO_BUILD)/final/$(DESIGN).def ADDED_SPEF=$(ECO_BUILD)/final/$(DESIGN).spef \
+	ADDED_POWER_SPEF=$(ECO_SIGNOFF)/parasitics/TT.spef ADDED_ACTIVITY=$(ECO_SIGNOFF)/activity/activity.tcl \
+	ADDED_OUT=$(ECO_ADDED) $(OPENROAD) -threads $(THREADS) scripts/count_added_cells.tcl > $(ECO_ADDED)/measure.log 2>&1 || \
+	    { tail -20 $(ECO_ADDED)/measure.log; exit 1; }
+	$(MAKE) --no-print-directory power-components POWER_RUN=$(ECO_SIGNOFF)/power POWER_ADDED_CELLS=$(ECO_ADDED) \
+	    POWER_COMPONENTS=build/power_components_eco
+
+.PHONY: eco-power-components
