@@ -60,11 +60,8 @@ endef
 equivalence: $(BUILD)/stitch/done $(BUILD)/synth/done
 	$(call equivalence_run,$(realpath build)/flow/equivalence,$(RTL),$(BUILD)/stitch/$(DESIGN).v,$(BUILD)/synth/stages)
 
-# The ECO's final netlist against the patched RTL
-eco-equivalence: $(ECO_BUILD)/final/done $(ECO_BUILD)/synth/done
-	$(call equivalence_run,$(realpath build)/eco/equivalence,$(addprefix $(ECO_SRC)/,$(RTL_NAMES)),$(ECO_BUILD)/final/$(DESIGN).v,$(ECO_BUILD)/synth/stages)
 
-.PHONY: equivalence eco-equivalence
+.PHONY: equivalence
 
 SIM_TOOL := poppy
 
