@@ -154,6 +154,17 @@ eco: $(ECO_BUILD)/final/done
 eco-patch: $(ECO_BUILD)/patch/done
 
 #==============================================================================
+# Equivalence
+#==============================================================================
+
+# The ECO's final netlist against the patched RTL, by the equivalence run of
+# the tools' make include
+eco-equivalence: $(ECO_BUILD)/final/done $(ECO_BUILD)/synth/done
+	$(call equivalence_run,$(realpath build)/eco/equivalence,$(addprefix $(ECO_SRC)/,$(RTL_NAMES)),$(ECO_BUILD)/final/$(DESIGN).v,$(ECO_BUILD)/synth/stages)
+
+.PHONY: eco-equivalence
+
+#==============================================================================
 # Changes and frozen exceptions
 #==============================================================================
 
