@@ -569,3 +569,14 @@ Software tells the revisions apart by the ID. HDR_EMPTY is cleared by writing
 1 to it, like the other flags, so software that clears STATUS with a mask of
 bits 0 to 5 must add bit 6 for release 1.3. The figures in sections 1 to 9 are
 those of release 1.2.
+
+The views of release 1.3 were checked as those of release 1.2 were (runs of
+2026-12-21, runs/eco_1_3.rst). The Liberty models agree with the ECO's
+layout within 1.03 ps and 0 fF at every port, the parent pin access run
+found no pin without access and no marker, and the timing over the clock
+pin transition range passed with +2.0 ps at the worst crossing end. The
+resolved SDCs differ from release 1.2's only in the port delays, which
+follow the clocks' mean arrival. The hold margins of the specification's
+section 5.1.2 hold in release 1.3 as in release 1.2, and the block's clock
+latency (228 ps) and skew (17.0 ps against 17.1 ps) are those of release
+1.2, so the parent's tree needs no change.
