@@ -195,3 +195,21 @@ are ideal and wires are estimated from placement.
      - 0
      - 11,068.4 cells
      - release_1_2.rst
+   * - 2026-12-21 ECO trials (keys, signatures, flow round, ports)
+     - ECO on layout E to GDS; sign-off runs as named in eco_1_3.rst
+     - +0.9 (flow round, layout tool) to +23.6 (sign-off)
+     - 0
+     - +0.7 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,088.8 cells
+     - eco_1_3.rst
+   * - 2026-12-21 release 1.3
+     - make signoff from a clean clone, PASS on both configurations; release runs
+     - +23.6 (sign-off)
+     - 0
+     - +0.7 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,088.8 cells
+     - release_1_3.rst
