@@ -7,6 +7,11 @@ SHELL       := bash
 
 DESIGN    := tukuche_rfu
 THREADS   := 4
+
+# The sign-off configuration and its run folder
+CONFIG         := $(DESIGN)
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+SIGNOFF_RUN    := build/signoff/$(CONFIG)
 BUILD     := build/flow
 FILE_LIST := rtl/files.f
 OPENROAD  := openroad -no_splash -exit
@@ -256,7 +261,7 @@ CLOCK_PIN_TIMER      ?= sta -no_splash -exit
 
 # The sign-off's own extraction of the final layout, as a sign-off run
 # leaves it. The kit has one set of parasitics for every corner.
-CLOCK_PIN_SPEF       ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+CLOCK_PIN_SPEF       ?= $(SIGNOFF_RUN)/parasitics/SS.spef
 CLOCK_PIN_LAYOUT     := CLOCK_PIN_NETLIST=$(BUILD)/final/$(DESIGN).v CLOCK_PIN_SPEF=$(CLOCK_PIN_SPEF)
 
 CLOCK_PIN_DESIGN     ?= $(BUILD)/final/$(DESIGN).v
@@ -295,7 +300,7 @@ pictures: $(BUILD)/final/done
 # Cells that each stage added, by kind, and the hold cells by the paths that
 # they pad, with the workload activity of a sign-off run's power check
 ADDED           := build/added_cells
-ADDED_POWER_RUN ?= build/signoff/$(DESIGN)
+ADDED_POWER_RUN ?= $(SIGNOFF_RUN)
 
 added-cells: $(BUILD)/final/done
 	@mkdir -p $(ADDED)
@@ -314,7 +319,7 @@ added-cells: $(BUILD)/final/done
 # constraints. It reads the layout as it stands and builds nothing.
 CORRELATION      := build/correlation
 CORRELATION_FLOW ?= $(BUILD)
-CORRELATION_SPEF ?= build/signoff/$(DESIGN)/parasitics/FF.spef
+CORRELATION_SPEF ?= $(SIGNOFF_RUN)/parasitics/FF.spef
 
 hold-correlation:
 	@mkdir -p $(CORRELATION)
@@ -340,20 +345,18 @@ wire-rc-fit:
 ci-flow: stitch
 	$(MAKE) check-floorplan PLACED=stitch
 
-# The sign-off command's RTL checks, the ECO revision's bench on its patched copy
-# and the layout run side by side, four threads each.
+# The sign-off command's RTL checks and the layout run side by side, four
+# threads each.
 ci: model-check
 	$(MAKE) -j 2 --output-sync=target ci-rtl ci-layout
 
 ci-rtl:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
-	$(MAKE) eco-src
-	signoff run signoff/$(DESIGN)_eco.toml --only design,bench -j $(THREADS) --out build/signoff/ci_eco
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 
 ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/stitch/$(DESIGN).def -j $(THREADS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/stitch/$(DESIGN).def -j $(THREADS) --out build/signoff/early
 
 #==============================================================================
 # Reference model and its cases
@@ -383,18 +386,17 @@ include eco/eco.mk
 # over the clock pin transition range on the same layout, the last with the
 # sign-off's parasitics. Each part runs whatever the others give, and the
 # target fails if any of them fails. Open items stand in signoff/pending.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The ECO revision, built on
-# release 1.2's layout and judged by its own configuration, is signed off
-# beside it, six threads each, and the mutants of its changed lines run
-# beside both.
-SIGNOFF_JOBS ?= 6
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. A functional ECO, where
+# eco/ holds one, is signed off beside the grade's layout by its own
+# configuration.
+SIGNOFF_JOBS ?= $(if $(ECO_PATCHES),6,8)
 
-signoff: $(BUILD)/final/done $(HANDOFF)/done $(ECO_BUILD)/final/done $(ECO_HANDOFF)/done
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target release-signoff eco-signoff eco-mutants
+signoff: $(BUILD)/final/done $(HANDOFF)/done $(if $(ECO_PATCHES),$(ECO_BUILD)/final/done $(ECO_HANDOFF)/done)
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target release-signoff $(if $(ECO_PATCHES),eco-signoff)
 
 release-signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(BUILD)/final/$(DESIGN).def || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-abstract || failed="$$failed check-abstract"; \
 	$(MAKE) --no-print-directory check-pin-access || failed="$$failed check-pin-access"; \

@@ -221,8 +221,8 @@ FF. The parent's flat timing of the block with these constraints must
 therefore show no hold miss inside the block at FF. At TT and SS the
 block's sign-off keeps the larger figures (``make check-hold-margin``).
 
-4. Resets
-=========
+4. Resets and registers
+=======================
 
 4.1 Domains
 -----------
@@ -268,6 +268,16 @@ commands already accepted finish with the configuration that they copied,
 while the registers read their reset values until the sequence above is
 repeated. After rst_core_n alone, the registers and ENABLE keep their values,
 so commands can be offered in the first cycle after the reset ends.
+
+4.3 Identification and status
+-----------------------------
+
+ID reads 0x5246_0101. STATUS holds seven sticky flags in bits 0 to 6.
+HDR_EMPTY (bit 6) is set by an empty tile, whose header byte is 0 in a
+header beat that returned OKAY. Such a tile is not read and its samples are
+512, and it leaves HDR_BAD clear (interface description, sections 3.3 and
+5). Each flag is cleared by writing 1 to it, so software that clears every
+flag in one write uses the mask 0x7F.
 
 5. Ports and flow control
 =========================
@@ -534,49 +544,3 @@ simulation or assumed figures, as listed below.
   alone, which also reached the pins of the release 1.0 abstract inside
   their obstructions, so the pin clearance rests on the kit's spacing rule
   and on the narrower trials of that run.
-
-10. ECO revision (release 1.3)
-==============================
-
-Release 1.3 is a functional ECO made on the routed database of release 1.2.
-It reports a header byte of 0 in an OKAY beat, an empty tile, with a sticky
-flag of its own, STATUS.HDR_EMPTY at bit 6, in place of STATUS.HDR_BAD, and its
-ID reads 0x5246_0101 (interface description, sections 3.1 and 3.3). The
-samples, their order and tags, the read requests and the cycles per block are
-those of release 1.2 for every input.
-
-The pins, their order, the outline, the power grid and the clock ports are
-those of release 1.2, and the abstract LEF and the pin list of release 1.3 are
-equal to those of release 1.2. The parent's floorplan, pin access and grid
-therefore stay as they are. The parent changes only the following:
-
-* the views, which it takes from handoff/eco/ in place of those in handoff/
-* the register map, as given below, in the software that drives the block
-
-The register map of the two revisions differs in the fields below.
-
-==========  ===============  ==========================  ==========================
-Register    Field            Release 1.2                 Release 1.3
-==========  ===============  ==========================  ==========================
-ID          [31:0]           0x5246_0100                 0x5246_0101
-STATUS      [6] HDR_EMPTY    not a field, reads 0        set by a header byte of 0
-                                                         in an OKAY beat
-STATUS      [2] HDR_BAD      set by a header byte of 0   set by a header byte of 4
-                             or 4 to 255                 to 255
-==========  ===============  ==========================  ==========================
-
-Software tells the revisions apart by the ID. HDR_EMPTY is cleared by writing
-1 to it, like the other flags, so software that clears STATUS with a mask of
-bits 0 to 5 must add bit 6 for release 1.3. The figures in sections 1 to 9 are
-those of release 1.2.
-
-The views of release 1.3 were checked as those of release 1.2 were (runs of
-2026-12-21, runs/eco_1_3.rst). The Liberty models agree with the ECO's
-layout within 1.03 ps and 0 fF at every port, the parent pin access run
-found no pin without access and no marker, and the timing over the clock
-pin transition range passed with +2.0 ps at the worst crossing end. The
-resolved SDCs differ from release 1.2's only in the port delays, which
-follow the clocks' mean arrival. The hold margins of the specification's
-section 5.1.2 hold in release 1.3 as in release 1.2, and the block's clock
-latency (228 ps) and skew (17.0 ps against 17.1 ps) are those of release
-1.2, so the parent's tree needs no change.

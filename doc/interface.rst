@@ -24,16 +24,6 @@ source and is phase aligned with it, so every rising edge of clk_cfg coincides
 with a rising edge of clk_core. The AXI4-Lite slave and the configuration
 registers run on clk_cfg.
 
-The description covers two revisions. Release 1.2 is the frozen design, and
-rtl/ holds its RTL. Release 1.3 is a functional ECO made on the routed
-database of release 1.2. Its RTL is that of release 1.2 with the patch
-eco/rtl.patch applied, and is built as a patched copy, not kept in rtl/.
-Release 1.3 reports an empty tile, whose header byte is 0, with a STATUS flag
-of its own and reads a new ID value (sections 3.1, 3.3 and 5). For every
-input, both revisions return the same samples in the same order and with the
-same tags, issue the same read requests and take the same cycles per block.
-Where a rule below names no revision, it holds for both.
-
 2. Ports
 ========
 
@@ -157,30 +147,24 @@ channel in the same cycle.
 The registers below are 32 bits wide and word aligned. Reading an address that
 is not listed returns 0. Writing it has no effect. Both are answered with OKAY.
 Fields not listed read as 0 and ignore writes. The reference registers repeat
-for references r = 0 to 15 at 0x100 + 0x20 r. The release column gives the
-revisions that a row belongs to.
+for references r = 0 to 15 at 0x100 + 0x20 r.
 
-==============  ==========  ======  ========  ===========  ================================================
-Offset          Name        Access  Release   Reset        Fields
-==============  ==========  ======  ========  ===========  ================================================
-0x000           ID          RO      1.2       0x5246_0100  [31:0] identification and version
-0x000           ID          RO      1.3       0x5246_0101  [31:0] identification and version
-0x004           CTRL        RW      1.2, 1.3  0x0000_0000  [0] ENABLE, commands are accepted only while set
-0x008           STATUS      RW1C    1.2       0x0000_0000  [5:0] sticky error flags (section 3.3)
-0x008           STATUS      RW1C    1.3       0x0000_0000  [6:0] sticky error flags (section 3.3)
-0x00C           CUR_WIN     RW      1.2, 1.3  0x0000_0000  [15:0] left, [31:16] top scaling window offset
-                                                           of the current picture, two's complement, in
-                                                           samples
-0x100 + 0x20 r  REF_TILE    RW      1.2, 1.3  0x0000_0000  [31:4] tile slot base address, [3:0] read as 0
-0x104 + 0x20 r  REF_HDR     RW      1.2, 1.3  0x0000_0000  [31:0] header byte base address
-0x108 + 0x20 r  REF_SIZE    RW      1.2, 1.3  0x0008_0008  [15:0] width, [31:16] height in luma samples
-0x10C + 0x20 r  REF_RATIO   RW      1.2, 1.3  0x4000_4000  [15:0] horizontal, [31:16] vertical scaling
-                                                           ratio in units of 1/16384
-0x110 + 0x20 r  REF_WIN     RW      1.2, 1.3  0x0000_0000  [15:0] left, [31:16] top scaling window offset
-                                                           of the reference, two's complement, in samples
-==============  ==========  ======  ========  ===========  ================================================
-
-Software tells the two revisions apart by the ID value.
+==============  ==========  ======  ===========  ====================================================
+Offset          Name        Access  Reset        Fields
+==============  ==========  ======  ===========  ====================================================
+0x000           ID          RO      0x5246_0101  [31:0] identification and version
+0x004           CTRL        RW      0x0000_0000  [0] ENABLE, commands are accepted only while set
+0x008           STATUS      RW1C    0x0000_0000  [6:0] sticky flags (section 3.3)
+0x00C           CUR_WIN     RW      0x0000_0000  [15:0] left, [31:16] top scaling window offset of
+                                                 the current picture, two's complement, in samples
+0x100 + 0x20 r  REF_TILE    RW      0x0000_0000  [31:4] tile slot base address, [3:0] read as 0
+0x104 + 0x20 r  REF_HDR     RW      0x0000_0000  [31:0] header byte base address
+0x108 + 0x20 r  REF_SIZE    RW      0x0008_0008  [15:0] width, [31:16] height in luma samples
+0x10C + 0x20 r  REF_RATIO   RW      0x4000_4000  [15:0] horizontal, [31:16] vertical scaling ratio
+                                                 in units of 1/16384
+0x110 + 0x20 r  REF_WIN     RW      0x0000_0000  [15:0] left, [31:16] top scaling window offset of
+                                                 the reference, two's complement, in samples
+==============  ==========  ======  ===========  ====================================================
 
 3.2 Written values
 ------------------
@@ -197,34 +181,28 @@ footprint can outgrow a window buffer slot.
 
 STATUS holds the sticky flags below. Writing 1 to a flag clears it. A flag that
 is set and cleared in the same clk_cfg cycle stays set. Every flag is cleared by
-rst_cfg_n only. The release column gives the revisions that a row belongs to.
+rst_cfg_n only.
 
-=====  ===============  ========  =====================================================
-Bit    Name             Release   Set when
-=====  ===============  ========  =====================================================
-0      RATIO_CLAMPED    1.2, 1.3  a ratio field was brought into range on a write
-1      SIZE_RAISED      1.2, 1.3  a width or height field was raised to 8 on a write
-2      HDR_BAD          1.2       a header byte of a footprint tile, in an OKAY beat,
-                                  is 0 or greater than 3
-2      HDR_BAD          1.3       a header byte of a footprint tile, in an OKAY beat,
-                                  is 4 to 255
-3      HDR_RESP_ERR     1.2, 1.3  a header beat returned a response other than OKAY
-4      TILE_RESP_ERR    1.2, 1.3  a tile beat returned a response other than OKAY
-5      WIDTH_OVERFLOW   1.2, 1.3  a compressed tile's groups need bits past its units
-6      HDR_EMPTY        1.3       a header byte of a footprint tile, in an OKAY beat,
-                                  is 0 (an empty tile)
-=====  ===============  ========  =====================================================
+=====  ===============  =============================================================
+Bit    Name             Set when
+=====  ===============  =============================================================
+0      RATIO_CLAMPED    a ratio field was brought into range on a write
+1      SIZE_RAISED      a width or height field was raised to 8 on a write
+2      HDR_BAD          a header byte of a footprint tile, in an OKAY beat, is 4 to 255
+3      HDR_RESP_ERR     a header beat returned a response other than OKAY
+4      TILE_RESP_ERR    a tile beat returned a response other than OKAY
+5      WIDTH_OVERFLOW   a compressed tile's groups need bits past its units
+6      HDR_EMPTY        a header byte of a footprint tile, in an OKAY beat, is 0 (an
+                        empty tile)
+=====  ===============  =============================================================
 
-In release 1.2, bit 6 is not a field, so it reads as 0 and ignores writes. A
-header beat with an error response sets HDR_RESP_ERR for the footprint tiles
-whose header bytes it carries. Those header bytes are not looked at, so a
-byte of 0 in such a beat sets HDR_EMPTY in neither revision, and no byte in
-it sets HDR_BAD.
+A header beat with an error response sets HDR_RESP_ERR for the footprint tiles
+whose header bytes it carries. Those header bytes are not looked at, so no
+byte in such a beat sets HDR_BAD or HDR_EMPTY, whatever its value.
 
-Flags 2 to 6 (2 to 5 in release 1.2) are raised by events in the clk_core
-domain. Each event is held until a clk_cfg edge has taken it, so an event is
-never lost, whichever of the two clk_core edges of a clk_cfg cycle it occurs
-on.
+Flags 2 to 6 are raised by events in the clk_core domain. Each event is held
+until a clk_cfg edge has taken it, so an event is never lost, whichever of the
+two clk_core edges of a clk_cfg cycle it occurs on.
 
 3.4 Write and read timing
 -------------------------
@@ -318,8 +296,7 @@ h          Tile content
 1          Compressed, 16 bytes
 2          Compressed, 32 bytes
 3          Raw, 48 bytes read, of which 40 are used
-0          Empty in release 1.3 and malformed in release 1.2. The tile is
-           not read and every sample is 512 in both.
+0          Empty. The tile is not read and every sample is 512.
 4 to 255   Malformed. The tile is not read and every sample is 512.
 =========  ==============================================================
 
@@ -354,24 +331,23 @@ The samples are rebuilt from the residuals r(y, x), modulo 1024:
 ----------------------------------
 
 A tile is read only if its header byte is 1, 2 or 3 and the header beat that
-carried it returned OKAY. Otherwise every sample of the tile is 512. The
-header flags that such a tile sets are given in section 3.3. An empty tile of
-release 1.3 (a header byte of 0 in an OKAY beat) is handled exactly as
-release 1.2 handles a header byte of 0, and only its flag differs. If any
-beat of a tile read returns a response other than OKAY, every sample of that
-tile is 512 and STATUS.TILE_RESP_ERR is set. Such a tile is not decoded, so
-it never sets STATUS.WIDTH_OVERFLOW.
+carried it returned OKAY. Otherwise every sample of the tile is 512, and the
+tile sets the header flag of section 3.3 that its header byte and response
+give. An empty tile and a malformed one differ only in that flag. If any beat
+of a tile read returns a response other than OKAY, every sample of that tile
+is 512 and STATUS.TILE_RESP_ERR is set. Such a tile is not decoded, so it
+never sets STATUS.WIDTH_OVERFLOW.
 
-A footprint in which no tile is read, because every header byte is 0 or
-malformed or came in a beat with an error response, goes through the unit like
-any other. Its tiles are dispatched in raster order as fills of 512, and the
-first of them takes a window buffer slot. The header store, which holds the
-header bytes of footprints that wait for their tiles, releases each of the
-footprint's rows once the tiles of that row are dispatched. The block is
-returned with every sample v = 8,192 (pred_data 0 in every lane), and its
-header bytes set the flags of section 3.3 (STATUS.HDR_BAD, STATUS.HDR_RESP_ERR
-and, in release 1.3, STATUS.HDR_EMPTY). Any number of such commands in a row
-complete, and the commands after them are not held.
+A footprint in which no tile is read, because every tile is empty or
+malformed or its header byte came in a beat with an error response, goes
+through the unit like any other. Its tiles are dispatched in raster order as
+fills of 512, and the first of them takes a window buffer slot. The header
+store, which holds the header bytes of footprints that wait for their tiles,
+releases each of the footprint's rows once the tiles of that row are
+dispatched. The block is returned with every sample v = 8,192 (pred_data 0
+in every lane), and its header bytes set the flags of section 3.3
+(STATUS.HDR_EMPTY, STATUS.HDR_BAD and STATUS.HDR_RESP_ERR). Any number of
+such commands in a row complete, and the commands after them are not held.
 
 6. Positions and filters
 ========================

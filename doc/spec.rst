@@ -29,20 +29,17 @@ throughput needs, the routed block holds 65,550 cells (section 7).
 The RTL was frozen at commit 239fa03. The outline that the 46% starting
 utilization and the 3:2 rectangle give, 208.98 x 139.32 um (29,115.1 um2), is
 fixed with it in the flow's settings. Later RTL changes need a reason from a
-report, a review or a failing test. One has been made since: the command word
-now carries the prediction block's origin and the 8x8 block's offset in it
-(design review DR-18, commit 12d802d). With it the same outline starts at
-46.02% utilization. The skew allowance of section 5.1 changed the
-constraints that synthesis reads, and its netlist of 58,958 cells starts the
-outline at 45.86%.
-
-Release 1.3 is an ECO revision of release 1.2, made as a functional ECO on
-the routed database of release 1.2. The frozen RTL stays as it is, and the RTL
-change is kept as a patch to a copy of it. Release 1.3 flags a header byte of
-0 in an OKAY beat, an empty tile, with STATUS.HDR_EMPTY in place of
-STATUS.HDR_BAD, and reads a new ID value (interface description, sections 1
-and 3). Its samples, read requests and cycles per block are those of release
-1.2.
+report, a review or a failing test. Two have been made since. The first
+made the command word carry the prediction block's origin and the 8x8
+block's offset in it (design review DR-18, commit 12d802d). With it the same
+outline starts at 46.02% utilization. The skew allowance of section 5.1
+changed the constraints that synthesis reads, and its netlist of 58,958
+cells starts the outline at 45.86%. The second is a change of function. A
+header byte of 0 in an OKAY beat marks an empty tile, which sets
+STATUS.HDR_EMPTY, and ID reads 0x5246_0101 (interface description, sections
+3 and 5). It was built first as a functional ECO on release 1.2's routed
+layout (release 1.3), and the RTL now holds it. Samples, read requests and
+cycles per block are unchanged by it.
 
 
 2. Data flow
@@ -91,26 +88,22 @@ rfu_clk_gate    Clock gate wrapper
 The header store of rfu_addr_gen holds the header bytes of footprints whose
 tiles wait to be requested, in sixteen rows of four tiles with a three-bit code
 for each tile. The code is written from the header beat and read when the tile
-is dispatched. Release 1.3 keeps the three bits and assigns the codes anew, so
-that an empty tile has a code of its own. The codes of both revisions are
-given below.
+is dispatched. The codes are given below.
 
-========================  =============================  ==============
-Header byte h, response   Release 1.2                    Release 1.3
-========================  =============================  ==============
-1 to 3, OKAY              {1, h[1:0]}                    {1, h[1:0]}
-4 to 255, OKAY            3'b100                         3'b100
-0, OKAY                   3'b100                         3'b000
-any, error response       {0, h[1:0]} for h of 1 to 3,   3'b011
-                          else 3'b000
-========================  =============================  ==============
+==========================  ============  ==============================
+Header byte h, response     Code          Tile
+==========================  ============  ==============================
+1 to 3, OKAY                {1, h[1:0]}   read, h units
+4 to 255, OKAY              3'b100        malformed, filled with 512
+0, OKAY                     3'b000        empty, filled with 512
+any, error response         3'b011        filled with 512
+==========================  ============  ==============================
 
-In both revisions a tile is read only when bit 2 is set and bits 1 to 0 are
-not 0. Release 1.2 takes bit 2 clear as an error response. Release 1.3 takes
-bit 2 clear with bit 0 set as an error response and bit 2 clear with bit 0
-clear as an empty tile, and does not use 3'b001 and 3'b010. The dispatched
-tile's case is held in item_fill and item_resp_err, and in release 1.3 also
-in item_empty, from which the events of section 5.1 are raised.
+A tile is read only when bit 2 is set and bits 1 to 0 are not 0. With bit 2
+clear, bit 0 set marks an error response and bit 0 clear an empty tile.
+3'b001 and 3'b010 are not used. The dispatched tile's case is held in
+item_fill, item_resp_err and item_empty, from which the events of section
+5.1 are raised.
 
 3. Window buffer
 ================
@@ -178,15 +171,15 @@ at a clk_cfg edge. Each crossing is a synchronous path between the
 phase-aligned clocks, timed with the inter-clock uncertainty below, and has
 no synchronizer. The crossings are listed below.
 
-==============  =============================  ========================  ====================  =========
-Flag            Event register, clk_core       Stretch register          Status bit, clk_cfg   Release
-==============  =============================  ========================  ====================  =========
-HDR_BAD         u_addr_gen.evt_hdr_bad         u_cfg_regs.event_held[0]  u_cfg_regs.status[2]  1.2, 1.3
-HDR_RESP_ERR    u_addr_gen.evt_hdr_resp_err    u_cfg_regs.event_held[1]  u_cfg_regs.status[3]  1.2, 1.3
-TILE_RESP_ERR   u_tile_dec.evt_tile_resp_err   u_cfg_regs.event_held[2]  u_cfg_regs.status[4]  1.2, 1.3
-WIDTH_OVERFLOW  u_tile_dec.evt_width_overflow  u_cfg_regs.event_held[3]  u_cfg_regs.status[5]  1.2, 1.3
-HDR_EMPTY       u_addr_gen.evt_hdr_empty       u_cfg_regs.event_held[4]  u_cfg_regs.status[6]  1.3 (ECO)
-==============  =============================  ========================  ====================  =========
+==============  =============================  ========================  ====================
+Flag            Event register, clk_core       Stretch register          Status bit, clk_cfg
+==============  =============================  ========================  ====================
+HDR_BAD         u_addr_gen.evt_hdr_bad         u_cfg_regs.event_held[0]  u_cfg_regs.status[2]
+HDR_RESP_ERR    u_addr_gen.evt_hdr_resp_err    u_cfg_regs.event_held[1]  u_cfg_regs.status[3]
+TILE_RESP_ERR   u_tile_dec.evt_tile_resp_err   u_cfg_regs.event_held[2]  u_cfg_regs.status[4]
+WIDTH_OVERFLOW  u_tile_dec.evt_width_overflow  u_cfg_regs.event_held[3]  u_cfg_regs.status[5]
+HDR_EMPTY       u_addr_gen.evt_hdr_empty       u_cfg_regs.event_held[4]  u_cfg_regs.status[6]
+==============  =============================  ========================  ====================
 
 No clk_cfg strobe crosses to clk_core. CTRL.ENABLE and the configuration
 registers are levels, read by the command interface at the acceptance edge.

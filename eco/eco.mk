@@ -1,7 +1,12 @@
 #==============================================================================
-# eco.mk : ECO revision, patched sources and layout
+# eco.mk : functional ECO, patched sources and layout
 #==============================================================================
 
+# A functional ECO on the grade's routed database in $(BUILD). Its RTL,
+# model and testbench changes stand in eco/ as patches, its sign-off
+# configuration as signoff/$(DESIGN)_eco.toml with the exceptions to the
+# frozen layout in signoff/$(DESIGN)_eco.frozen.toml. With no patch in eco/,
+# nothing here is built by make signoff.
 ECO_BUILD := build/eco
 ECO_SRC   := $(ECO_BUILD)/src
 
@@ -10,8 +15,6 @@ ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 ECO_COPIED  := rtl tb model tests
 
 .PHONY: eco-src eco-synth
-
-include eco/bench.mk
 
 #==============================================================================
 # Patched copy of the frozen sources
@@ -99,7 +102,7 @@ $(ECO_BUILD)/patch/done: $(ECO_BUILD)/patch/inputs.sha
 # Layout stages of the ECO
 #==============================================================================
 
-# function: the patch put into release 1.2's routed database, placed and
+# function: the patch put into the frozen routed database, placed and
 # routed; repair: a repair round on its extracted wires; final: the
 # database, netlist and GDS
 ECO_STAGES := function repair final
@@ -113,7 +116,11 @@ eco_function_needs  := $(ECO_BUILD)/patch/done $(BUILD)/final/done
 eco_function_after   = $(extract_after)
 eco_function_threads := 8
 
+# Setup margin of the repair in ps, below the frozen layout's worst slack
+ECO_SETUP_MARGIN ?= 0
+
 eco_repair_script   := flow/eco_timing.tcl
+eco_repair_env      := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 eco_repair_in       := $(ECO_BUILD)/function
 eco_repair_input    := $(ECO_BUILD)/function/$(DESIGN).odb $(ECO_BUILD)/function/$(DESIGN).spef
 eco_repair_extra     = flow/eco_common.tcl flow/extract.tcl
@@ -130,7 +137,7 @@ eco_final_after      = $(final_after)
 
 define eco_stage
 $(ECO_BUILD)/$(1)/inputs.sha: $(eco_$(1)_needs) FORCE
-	$$(call stamp,$(FLOW_COMMON) $(eco_$(1)_script) $(eco_$(1)_input) $$(eco_$(1)_extra))
+	$$(call stamp,$(FLOW_COMMON) $(eco_$(1)_script) $(eco_$(1)_input) $$(eco_$(1)_extra),$(eco_$(1)_env))
 
 $(ECO_BUILD)/$(1)/done: THREADS := $(or $(eco_$(1)_threads),$(THREADS))
 $(ECO_BUILD)/$(1)/done: $(ECO_BUILD)/$(1)/inputs.sha
@@ -168,7 +175,7 @@ eco-equivalence: $(ECO_BUILD)/final/done $(ECO_BUILD)/synth/done
 # Changes and frozen exceptions
 #==============================================================================
 
-# The cells and nets that the ECO changed against release 1.2's layout. The
+# The cells and nets that the ECO changed against the frozen layout. The
 # committed exceptions of the ECO's sign-off must be what this writes.
 ECO_FROZEN_TOML ?= signoff/$(DESIGN)_eco.frozen.toml
 
@@ -200,11 +207,11 @@ ECO_CHECK_VARS := CHECKS=build/checks_eco CHECK_LAYOUT=$(ECO_BUILD)/final/$(DESI
                   ABSTRACT_DEF=$(ECO_BUILD)/final/$(DESIGN).def HOLD_MARGIN_RUN=$(ECO_SIGNOFF)
 
 #==============================================================================
-# Hand-off views of the ECO revision
+# Hand-off views of the ECO
 #==============================================================================
 
-# As release 1.2's, from the ECO's final layout and its stitching record.
-# The committed ones stand in handoff/eco/.
+# As the grade's, from the ECO's final layout and its stitching record.
+# make eco-handoff-update commits them in handoff/eco/.
 ECO_HANDOFF        := $(ECO_BUILD)/handoff
 ECO_HANDOFF_CHAINS := $(ECO_BUILD)/function/reports/scan_chains.txt
 
@@ -222,7 +229,7 @@ $(ECO_HANDOFF)/done: $(ECO_BUILD)/final/done flow/handoff.tcl $(PNR_MODEL_HOOK) 
 	@rm -f $(@D)/$(DESIGN)_model.sdc
 	@touch $@
 
-# The LEF and pin list must equal release 1.2's committed ones.
+# The LEF and pin list must equal the grade's committed ones.
 eco-handoff: $(ECO_HANDOFF)/done
 	@failed=""; \
 	for view in $(DESIGN).lef $(DESIGN)_pins.txt; do \
@@ -239,14 +246,12 @@ eco-handoff-update: $(ECO_HANDOFF)/done
 .PHONY: eco-handoff eco-handoff-update
 
 #==============================================================================
-# Sign-off of the ECO revision
+# Sign-off of the ECO
 #==============================================================================
 
 # The sign-off command on the ECO's configuration, then the project's own
-# checks on the ECO's layout, as release 1.2's are run, and the ECO's own:
-# the change list and the bench against release 1.2's RTL. Each part runs
-# whatever the others give. make signoff runs the mutants of the changed
-# lines beside it.
+# checks on the ECO's layout, as the grade's are run, and the ECO's own
+# change list. Each part runs whatever the others give.
 eco-signoff: $(ECO_BUILD)/final/done $(ECO_HANDOFF)/done
 	@failed=""; \
 	signoff run signoff/$(DESIGN)_eco.toml -D eco=$(ECO_BUILD) -D frozen=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
@@ -259,7 +264,6 @@ eco-signoff: $(ECO_BUILD)/final/done $(ECO_HANDOFF)/done
 	$(MAKE) --no-print-directory clock-pin-timing CLOCK_PIN_DESIGN=$(ECO_BUILD)/final/$(DESIGN).v \
 	    CLOCK_PIN_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef CLOCK_PIN_WORK=build/clock_pins_eco || failed="$$failed clock-pin-timing"; \
 	$(MAKE) --no-print-directory check-hold-margin $(ECO_CHECK_VARS) || failed="$$failed check-hold-margin"; \
-	$(MAKE) --no-print-directory eco-bench-frozen || failed="$$failed eco-bench-frozen"; \
 	$(MAKE) --no-print-directory eco-changes-faulty || failed="$$failed eco-changes-faulty"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
 
@@ -282,7 +286,7 @@ eco-changes-faulty: $(ECO_BUILD)/final/done
 #==============================================================================
 
 # The standard cells' workload power of the ECO's layout by component, as
-# make power-components gives it for release 1.2, after make eco-signoff
+# make power-components gives it for the grade, after make eco-signoff
 ECO_ADDED := build/added_cells_eco
 
 eco-power-components: $(ECO_BUILD)/final/done

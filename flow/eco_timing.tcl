@@ -12,10 +12,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
-# No path of release 1.2 has less than 22 ps of setup slack on its
-# extracted wires under the flow's constraints, so this margin reaches only
-# the paths that the patch made or changed, and keeps the release's slack.
-set eco_setup_margin 20
+# The margin must lie below the frozen layout's own worst setup slack on
+# its extracted wires, so that it reaches only the paths that the patch made
+# or changed and keeps the frozen slack. ECO_SETUP_MARGIN sets it in ps.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 
 proc figures {} {
     list [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \

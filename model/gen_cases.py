@@ -188,6 +188,7 @@ class Case:
         save_list("cmds.hex", [command.encode() for command in self.commands], 18)
         save_list("expect.hex", [beat for result in results for beat in result.beats], 16)
         save_list("status.hex", [status], 8)
+        save_list("flags.hex", [result.status for result in results], 8)
         save_list("resp.hex", [code << 30 | index for index, code in sorted(self.memory.responses.items())], 8)
         save_list("reads.hex", [kind << 40 | arlen << 32 | address
                                 for result in results for kind, arlen, address in result.bursts], 11)
@@ -223,6 +224,30 @@ def split_position(position):
     assert position % 4 == 0 and 0 <= position <= 8188
     offset = (position >> 3) & 3
     return (position - 8 * offset) >> 2, offset
+
+
+def footprint_tiles(snapshot, command):
+    """Set of (tx, ty) of a command's footprint."""
+    tx0, tx1, ty0, ty1 = model.footprint(snapshot, *model.command_positions(snapshot, command))
+    return {(tx, ty) for tx in range(tx0, tx1 + 1) for ty in range(ty0, ty1 + 1)}
+
+
+def find_block(case, ref, flags, accept, x_range, y_range, spread=16):
+    """A block at a 4-aligned position in the ranges (in samples) whose footprint
+    passes accept and whose command alone raises exactly the given STATUS flags."""
+    snapshot = case.registers.snapshot(ref)
+    for _ in range(20000):
+        org_x, blk_x = split_position(4 * case.rng.randint(x_range[0] // 4, x_range[1] // 4))
+        org_y, blk_y = split_position(4 * case.rng.randint(y_range[0] // 4, y_range[1] // 4))
+        command = Command(org_x, org_y, blk_x, blk_y, case.rng.randint(-spread, spread),
+                          case.rng.randint(-spread, spread), ref, case.rng.randint(0, 1))
+        if not accept(footprint_tiles(snapshot, command)):
+            continue
+        if model.run_command(case.registers, case.memory, command).status != flags:
+            continue
+        case.command(org_x, org_y, blk_x, blk_y, command.mv_x, command.mv_y, ref, command.hpel)
+        return
+    raise RuntimeError("%s: no block found" % case.name)
 
 
 def current_size(snapshot):
@@ -681,6 +706,128 @@ def case_badfoot():
     return case
 
 
+def case_empty():
+    case = Case("empty", 1313)
+    picture = mixed_picture(64, 48, case.rng)
+    case.add_reference(0, picture, 0x02000, 0x00100, raw=lambda tx, ty: (tx + ty) % 4 == 0)
+    empty = {(0, 0), (4, 5)}
+    for tx, ty in empty:
+        case.set_header(0, tx, ty, 0)
+    snapshot = case.registers.snapshot(0)
+
+    # Command 0 reads the empty corner tile alone, commands 1 to 4 no empty
+    # tile, the rest one empty tile among tiles that are read
+    case.block(16, 16, -(1 << 17), -(1 << 17), 0)
+    assert footprint_tiles(snapshot, case.commands[0]) == {(0, 0)}
+    for _ in range(4):
+        find_block(case, 0, 0, lambda tiles: not tiles & empty, (8, 48), (8, 32))
+    for _ in range(8):
+        find_block(case, 0, model.HDR_EMPTY, lambda tiles: tiles & empty == {(4, 5)}, (16, 48), (4, 28))
+    return case
+
+
+def case_emptymix():
+    case = Case("emptymix", 1414)
+    picture = smooth_picture(256, 32, case.rng, level=120, texture=40, noise=4)
+    case.add_reference(0, picture, 0x04000, 0x00200)
+
+    # Area k holds header 0 at tile (4k + 1, 3) and a value of 4 or more at
+    # (4k + 2, 3), in one header beat. Each bit of the header byte is the only
+    # one set in one area, so that a value of 4 to 128 alone sets HDR_BAD.
+    values = [4, 8, 16, 32, 64, 128, 255, 0]
+    special = {}
+    for area, value in enumerate(values):
+        special[4 * area + 1, 3] = 0
+        special[4 * area + 2, 3] = value
+    for (tx, ty), value in special.items():
+        case.set_header(0, tx, ty, value)
+        assert case.header_address(0, tx, ty) >> 4 == case.header_address(0, 4 * (tx // 4) + 1, 3) >> 4
+
+    for area, value in enumerate(values):
+        zero = (4 * area + 1, 3)
+        other = (4 * area + 2, 3)
+        alone = model.HDR_BAD if value else model.HDR_EMPTY
+        x_range = (max(32 * area - 16, 0), min(32 * area + 24, 248))
+        for wanted, flags in [({zero, other}, model.HDR_EMPTY | alone), ({other}, alone),
+                              ({zero}, model.HDR_EMPTY)]:
+            find_block(case, 0, flags, lambda tiles: tiles & set(special) == wanted, x_range, (0, 24))
+    return case
+
+
+def case_emptyerr():
+    case = Case("emptyerr", 1515)
+    picture = smooth_picture(64, 48, case.rng, level=150, texture=30, noise=6)
+    case.add_reference(0, picture, 0x06000, 0x00300)
+
+    # Header 0 and values above 3 in beats answered with SLVERR (tile rows 4
+    # and 5) and DECERR (rows 8 and 9), and header 0 in the OKAY beat of rows
+    # 6 and 7
+    error_zero = {(2, 4), (3, 5), (1, 8)}
+    error_bad = {(5, 4), (6, 9)}
+    okay_zero = {(2, 7)}
+    for tiles, value in [(error_zero, 0), (error_bad, 200), (okay_zero, 0)]:
+        for tx, ty in tiles:
+            case.set_header(0, tx, ty, value)
+    case.memory.responses[case.header_address(0, 0, 4) >> 4] = model.SLVERR
+    case.memory.responses[case.header_address(0, 0, 8) >> 4] = model.DECERR
+
+    both = model.HDR_RESP_ERR | model.HDR_EMPTY
+    for accept, flags, count in [
+            (lambda tiles: tiles & error_zero and not tiles & okay_zero, model.HDR_RESP_ERR, 3),
+            (lambda tiles: tiles & error_zero and tiles & okay_zero, both, 2),
+            (lambda tiles: tiles & error_bad and not tiles & okay_zero, model.HDR_RESP_ERR, 2),
+            (lambda tiles: max(ty for _, ty in tiles) < 4, 0, 1)]:
+        for _ in range(count):
+            find_block(case, 0, flags, accept, (0, 56), (0, 40))
+    return case
+
+
+def case_emptyfoot():
+    case = Case("emptyfoot", 1616)
+
+    # Reference 1 has header 0 in every tile, 0 and 2 are valid
+    specs = [
+        ((64, 48), (16384, 16384)),
+        ((96, 96), (32768, 32768)),
+        ((80, 60), (20481, 24576)),
+    ]
+    tile_base = 0x10000
+    hdr_base = 0x00100
+    for ref, ((width, height), ratio) in enumerate(specs):
+        picture = mixed_picture(width, height, case.rng)
+        case.add_reference(ref, picture, tile_base, hdr_base, ratio)
+        tiles = ((width + 7) // 8) * ((height + 3) // 4)
+        tile_base += 48 * tiles + 0x100
+        hdr_base += tiles + 0x40
+    for ty in range(24):
+        for tx in range(12):
+            case.set_header(1, tx, ty, 0)
+
+    def valid_blocks(count):
+        for index in range(count):
+            if index % 2:
+                random_block(case, 2, spread=16)
+            else:
+                case.block(8 * case.rng.randint(1, 5), 8 * case.rng.randint(1, 3), case.rng.randint(-16, 16),
+                           case.rng.randint(-16, 16), 0, case.rng.randint(0, 1))
+
+    # Twelve footprints of seven tile rows of empty tiles in a row, between
+    # valid blocks
+    valid_blocks(4)
+    snapshot = case.registers.snapshot(1)
+    for _ in range(12):
+        while True:
+            org_x, blk_x = split_position(8 * case.rng.randint(0, 5))
+            org_y, blk_y = split_position(8 * case.rng.randint(0, 5))
+            command = Command(org_x, org_y, blk_x, blk_y, case.rng.randint(-64, 64), case.rng.randint(-64, 64), 1)
+            tx0, tx1, ty0, ty1 = model.footprint(snapshot, *model.command_positions(snapshot, command))
+            if ty1 - ty0 + 1 == 7 and tx1 - tx0 >= 2:
+                break
+        case.command(org_x, org_y, blk_x, blk_y, command.mv_x, command.mv_y, 1)
+    valid_blocks(8)
+    return case
+
+
 def workload_picture(width, height, rng):
     """Picture whose tiles all compress into one or two units."""
     return smooth_picture(width, height, rng, level=100, texture=5)
@@ -703,6 +850,7 @@ def all_cases():
         case_clamp(), case_checker(), case_store(), case_pblock(), case_badfoot(),
         case_workload("workload_1to1", 808, 16384, (192, 128)),
         case_workload("workload_2to1", 909, 32768, (384, 256)),
+        case_empty(), case_emptymix(), case_emptyerr(), case_emptyfoot(),
     ]
 
 
@@ -815,6 +963,23 @@ def self_check():
     expect("ramp 3 across, 5 down, from 100: decodes back",
            model.decode_compressed(payload, header) == (ramp, False), True)
     expect("raw tile decodes back", model.decode_raw(model.encode_raw(ramp)) == ramp, True)
+
+    # Header byte of a corner tile alone in its footprint, in an OKAY beat or
+    # in a beat with an error response
+    for value, response, flags in [
+            (0, model.OKAY, model.HDR_EMPTY), (4, model.OKAY, model.HDR_BAD),
+            (128, model.OKAY, model.HDR_BAD), (0, model.SLVERR, model.HDR_RESP_ERR),
+            (200, model.DECERR, model.HDR_RESP_ERR)]:
+        registers = Registers()
+        registers.write(ref_reg(0, model.REF_HDR), 0x100)
+        memory = Memory()
+        memory.write(0x100, bytes([value]))
+        if response != model.OKAY:
+            memory.responses[0x10] = response
+        result = model.run_command(registers, memory, Command(0, 0, 0, 0, -(1 << 17), -(1 << 17), 0))
+        expect("header %d, response %d: flags, samples, bursts" % (value, response),
+               (result.status, set(result.beats), len(result.bursts)), (flags, {0}, 1))
+    expect("ID", "%08x" % Registers().read(model.REG_ID), "52460101")
 
     # Split at 4 KB
     expect("three beats at 0xFF0 split", model.split_bursts(1, 0x0FF0, 3), [(1, 0, 0x0FF0), (1, 1, 0x1000)])

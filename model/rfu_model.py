@@ -15,6 +15,9 @@ HDR_BAD = 1 << 2
 HDR_RESP_ERR = 1 << 3
 TILE_RESP_ERR = 1 << 4
 WIDTH_OVERFLOW = 1 << 5
+HDR_EMPTY = 1 << 6
+
+ID_VALUE = 0x52460101
 
 KIND_HEADER = 0
 KIND_TILE = 1
@@ -139,7 +142,7 @@ class Registers:
     def read(self, address):
         address &= 0xFFC
         if address == REG_ID:
-            return 0x52460100
+            return ID_VALUE
         if address == REG_CTRL:
             return self.ctrl
         if address == REG_STATUS:
@@ -509,6 +512,10 @@ def run_command(registers, memory, command):
         for tx in range(tx0, tx1 + 1):
             header, good = headers[tx, ty]
             if not good:
+                tiles[tx, ty] = FILL_TILE
+                continue
+            if header == 0:
+                result.status |= HDR_EMPTY
                 tiles[tx, ty] = FILL_TILE
                 continue
             if header not in (1, 2, 3):

@@ -71,7 +71,8 @@ module rfu_addr_gen (
 
     // status events
     output reg          evt_hdr_bad,
-    output reg          evt_hdr_resp_err
+    output reg          evt_hdr_resp_err,
+    output reg          evt_hdr_empty
 );
 
     //==========================================================================
@@ -517,8 +518,11 @@ module rfu_addr_gen (
     //==========================================================================
     // Header store
     //==========================================================================
-    // Rows of four tiles, each {OKAY, units}, with units 0 for a header
-    // value outside 1 to 3. Pointers carry one wrap bit.
+    // Rows of four tiles, each a three-bit code: {1, units} for a header of
+    // 1 to 3 in an OKAY beat, 3'b100 for a header of 4 to 255 in an OKAY
+    // beat, 3'b000 for a header of 0 in an OKAY beat (an empty tile) and
+    // 3'b011 for any header of a beat with an error response. Pointers carry
+    // one wrap bit.
     reg  [4:0]  store_res;
     reg  [4:0]  store_wr;
     reg  [4:0]  store_rd;
@@ -608,13 +612,16 @@ module rfu_addr_gen (
     wire [3:0]  hw_first = (hw_row == 3'd0) ? hw_base : hw_offset;
     wire        hw_two   = ({1'b0, hw_first} + {3'b000, hw_nxm1}) > 5'd15;
 
-    // per byte lane: units of a well-formed header, else 0
+    // per byte lane: units of a well-formed header, else 0, and a header
+    // of 0
     reg  [31:0] lane_units;
+    reg  [15:0] lane_empty;
     integer     l;
 
     always @(*) begin
         for (l = 0; l < 16; l = l + 1) begin
             lane_units[2*l +: 2] = (hdr_data[8*l+2 +: 6] == 6'd0) ? hdr_data[8*l +: 2] : 2'd0;
+            lane_empty[l]        = (hdr_data[8*l +: 8] == 8'd0);
         end
     end
 
@@ -626,7 +633,8 @@ module rfu_addr_gen (
     always @(*) begin
         for (t = 0; t < 4; t = t + 1) begin
             tile_lane                = {1'b0, hw_first} + t[4:0];
-            beat_tiles[3*t +: 3]     = {~hdr_err, lane_units[2*tile_lane[3:0] +: 2]};
+            beat_tiles[3*t +: 3]     = {~hdr_err & ~lane_empty[tile_lane[3:0]],
+                                        lane_units[2*tile_lane[3:0] +: 2] | {2{hdr_err}}};
             merged_tiles[3*t +: 3]   = (~hw_two | tile_lane[4]) ? beat_tiles[3*t +: 3] : hw_stage[3*t +: 3];
         end
     end
@@ -687,6 +695,7 @@ module rfu_addr_gen (
     reg         item_valid;
     reg         item_fill;
     reg         item_resp_err;
+    reg         item_empty;
     reg  [1:0]  item_units;
     reg  [27:0] item_addr;
     reg  [1:0]  item_slot;
@@ -768,7 +777,8 @@ module rfu_addr_gen (
     always @(posedge clk) begin
         if (gen_advance) begin
             item_fill     <= ~gen_header[2] | (gen_header[1:0] == 2'd0);
-            item_resp_err <= ~gen_header[2];
+            item_resp_err <= ~gen_header[2] & gen_header[0];
+            item_empty    <= ~gen_header[2] & ~gen_header[0];
             item_units    <= gen_header[1:0];
             item_addr     <= gen_addr;
             item_slot     <= gen_slot;
@@ -810,10 +820,12 @@ module rfu_addr_gen (
             slot_take        <= 1'b0;
             evt_hdr_bad      <= 1'b0;
             evt_hdr_resp_err <= 1'b0;
+            evt_hdr_empty    <= 1'b0;
         end else begin
             slot_take        <= item_emit & item_first;
-            evt_hdr_bad      <= item_emit & item_fill & ~item_resp_err;
+            evt_hdr_bad      <= item_emit & item_fill & ~item_resp_err & ~item_empty;
             evt_hdr_resp_err <= item_emit & item_resp_err;
+            evt_hdr_empty    <= item_emit & item_empty;
         end
     end
 

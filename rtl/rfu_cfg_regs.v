@@ -32,6 +32,7 @@ module rfu_cfg_regs (
     // status events, clk_core pulses
     input  wire           evt_hdr_bad,
     input  wire           evt_hdr_resp_err,
+    input  wire           evt_hdr_empty,
     input  wire           evt_tile_resp_err,
     input  wire           evt_width_overflow,
 
@@ -52,7 +53,7 @@ module rfu_cfg_regs (
     //==========================================================================
     // Map
     //==========================================================================
-    localparam [31:0] ID_VALUE     = 32'h5246_0100;
+    localparam [31:0] ID_VALUE     = 32'h5246_0101;
 
     localparam [1:0]  WORD_ID      = 2'd0;
     localparam [1:0]  WORD_CTRL    = 2'd1;
@@ -237,17 +238,17 @@ module rfu_cfg_regs (
     //==========================================================================
     // Control and status
     //==========================================================================
-    reg [5:0] status;
+    reg [6:0] status;
 
-    reg [3:0] event_held;
+    reg [4:0] event_held;
 
-    wire [5:0] status_set   = {event_held, write_size & write_refs & size_raised, write_ratio & write_refs & ratio_clamped};
-    wire [5:0] status_clear = write_data[5:0] & {6{write_status & write_strobe[0]}};
+    wire [6:0] status_set   = {event_held, write_size & write_refs & size_raised, write_ratio & write_refs & ratio_clamped};
+    wire [6:0] status_clear = write_data[6:0] & {7{write_status & write_strobe[0]}};
 
     always @(posedge clk_cfg) begin
         if (!rst_cfg_n) begin
             ctrl_enable <= 1'b0;
-            status      <= 6'd0;
+            status      <= 7'd0;
         end else begin
             if (write_ctrl & write_strobe[0]) begin
                 ctrl_enable <= write_data[0];
@@ -455,7 +456,7 @@ module rfu_cfg_regs (
             case (s_axil_araddr[3:2])
                 WORD_ID:     read_value = ID_VALUE;
                 WORD_CTRL:   read_value = {31'd0, ctrl_enable};
-                WORD_STATUS: read_value = {26'd0, status};
+                WORD_STATUS: read_value = {25'd0, status};
                 default:     read_value = cur_win;
             endcase
         end else begin
@@ -489,15 +490,15 @@ module rfu_cfg_regs (
     //==========================================================================
     // Each pulse is held for two core cycles, so exactly one clk_cfg edge
     // takes it whichever core edge it was raised on.
-    reg [3:0] event_delayed;
+    reg [4:0] event_delayed;
 
     always @(posedge clk_core) begin
         if (!rst_core_n) begin
-            event_delayed <= 4'd0;
-            event_held    <= 4'd0;
+            event_delayed <= 5'd0;
+            event_held    <= 5'd0;
         end else begin
-            event_delayed <= {evt_width_overflow, evt_tile_resp_err, evt_hdr_resp_err, evt_hdr_bad};
-            event_held    <= {evt_width_overflow, evt_tile_resp_err, evt_hdr_resp_err, evt_hdr_bad} | event_delayed;
+            event_delayed <= {evt_hdr_empty, evt_width_overflow, evt_tile_resp_err, evt_hdr_resp_err, evt_hdr_bad};
+            event_held    <= {evt_hdr_empty, evt_width_overflow, evt_tile_resp_err, evt_hdr_resp_err, evt_hdr_bad} | event_delayed;
         end
     end
 

@@ -86,6 +86,7 @@ module tukuche_rfu #(
 
     wire           evt_hdr_bad;
     wire           evt_hdr_resp_err;
+    wire           evt_hdr_empty;
     wire           evt_tile_resp_err;
     wire           evt_width_overflow;
 
@@ -114,6 +115,7 @@ module tukuche_rfu #(
         .s_axil_rresp       (s_axil_rresp),
         .evt_hdr_bad        (evt_hdr_bad),
         .evt_hdr_resp_err   (evt_hdr_resp_err),
+        .evt_hdr_empty      (evt_hdr_empty),
         .evt_tile_resp_err  (evt_tile_resp_err),
         .evt_width_overflow (evt_width_overflow),
         .ctrl_enable        (ctrl_enable),
@@ -305,7 +307,8 @@ module tukuche_rfu #(
         .hdr_data         (hdr_data),
         .hdr_err          (hdr_err),
         .evt_hdr_bad      (evt_hdr_bad),
-        .evt_hdr_resp_err (evt_hdr_resp_err)
+        .evt_hdr_resp_err (evt_hdr_resp_err),
+        .evt_hdr_empty    (evt_hdr_empty)
     );
 
     rfu_axi_rd u_axi_rd (

@@ -130,7 +130,7 @@ check-pin-access: | $(CHECK_LOGS)
 # TT and SS need more hold margin than the constraints hold (specification,
 # section 5.1.2): CORNER:REST:MACRO in ps, read from a sign-off run's own
 # hold slack of every end point
-HOLD_MARGIN_RUN ?= build/signoff/$(DESIGN)
+HOLD_MARGIN_RUN ?= $(SIGNOFF_RUN)
 HOLD_MARGINS    ?= TT:2:2 SS:5:25
 
 check-hold-margin: | $(CHECK_LOGS)

@@ -2,7 +2,7 @@
 # power.mk : workload power of the standard cells by component
 #==============================================================================
 
-POWER_RUN         ?= build/signoff/$(DESIGN)/power
+POWER_RUN         ?= $(SIGNOFF_RUN)/power
 POWER_ADDED_CELLS ?= build/added_cells
 POWER_COMPONENTS  ?= build/power_components
 POWER_FAULTY      := $(POWER_COMPONENTS)/faulty
