@@ -8,8 +8,8 @@ SHELL       := bash
 DESIGN    := tukuche_rfu
 THREADS   := 4
 
-# The sign-off configuration and its run folder
-CONFIG         := $(DESIGN)
+# The 1.2 GHz grade's sign-off configuration and its run folder
+CONFIG         := $(DESIGN)_1200
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 SIGNOFF_RUN    := build/signoff/$(CONFIG)
 BUILD     := build/flow
@@ -227,6 +227,20 @@ timing-modes: $(BUILD)/$(PLACED)/done
 	        flow/time_modes.tcl > $(BUILD)/$(PLACED)/reports/$${mode}_$${corner}.log 2>&1; \
 	    cat $(BUILD)/$(PLACED)/reports/$${mode}_$${corner}_summary.rpt; done; done
 
+# Setup end points of a stage below FAILING_SLACK_PS (default 0), counted by
+# class, unit and cells on the path, with the worst path of each unit, in the
+# open timer with the stage's placement wires
+FAILING_STAGE    ?= detail
+FAILING_SLACK_PS ?= 0
+FAILING_OUT      := $(BUILD)/$(FAILING_STAGE)/reports/failing_$(FAILING_SLACK_PS)
+
+failing-paths: $(BUILD)/$(FAILING_STAGE)/done
+	STAGE_OUT=$(BUILD)/$(FAILING_STAGE) FAILING_OUT=$(FAILING_OUT).paths FAILING_SLACK_PS=$(FAILING_SLACK_PS) \
+	    $(OPENROAD) -threads $(THREADS) scripts/failing_paths.tcl > $(FAILING_OUT).log 2>&1 || { tail -20 $(FAILING_OUT).log; exit 1; }
+	python3 -B scripts/failing_paths.py $(FAILING_OUT).paths | tee $(FAILING_OUT).rpt
+
+.PHONY: failing-paths
+
 # Skew and insertion delay of each clock, by corner, on a stage after the
 # tree (CLOCK_STAGE), with the stage's own parasitics where it has them. It
 # runs in the layout tool, which times the routed block in seconds.
@@ -420,6 +434,7 @@ power-sources-update: $(BUILD)/final/done
 	python3 -B scripts/power_sources.py $(BUILD)/final/$(DESIGN).def $(POWER_TOML)
 
 include scripts/checks.mk
+include scripts/latency.mk
 include scripts/power.mk
 
 clean-flow:

@@ -1,7 +1,7 @@
 # ==============================================================================
-# tukuche_rfu.toml : sign-off configuration of the block
+# tukuche_rfu_1200.toml : sign-off configuration of the 1.2 GHz grade
 # ==============================================================================
-include = ["signoff/tukuche_rfu.limits.toml", "signoff/tukuche_rfu.power.toml"]
+include = ["signoff/tukuche_rfu_1200.limits.toml", "signoff/tukuche_rfu.power.toml"]
 design  = "design.json"
 
 # A trial layout in another build folder is judged with -D layout=FOLDER.
