@@ -30,12 +30,50 @@ report_cts -out_file $stage_out/reports/cts.rpt
 estimate_parasitics -placement
 
 #==============================================================================
+# Macro clock gates
+#==============================================================================
+
+# Each macro clock gate moves up the tree by macro_clock_lift buffers, onto
+# the net that feeds its leaf buffer, so that the macros clock ahead of the
+# registers that write them. Their input pins then need fewer hold cells,
+# and their read data leaves earlier. A leaf buffer left without loads goes.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match $macro_gate_pattern [$inst getName]]} { lappend gates $inst }
+}
+set lifted 0
+set removed 0
+foreach inst $gates {
+    set clock_pin [$inst findITerm CLK]
+    for {set level 0} {$level < $macro_clock_lift} {incr level} {
+        set leaf [$clock_pin getNet]
+        set driver "NULL"
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        $clock_pin disconnect
+        $clock_pin connect [[$driver findITerm A] getNet]
+        incr lifted
+        if {[llength [$leaf getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $leaf
+            incr removed
+        }
+    }
+}
+puts "macro clock gates: $lifted moves up the tree, $removed leaf buffers removed"
+dict set stage_figures macro_gate_lifts $lifted
+estimate_parasitics -placement
+
+#==============================================================================
 # clk_cfg against clk_core
 #==============================================================================
 
 # The two clocks are timed as one, but clk_cfg has a fifth of the registers
 # and so a shallower tree. Buffers at its root delay it to clk_core's mean
-# arrival at the slow corner, each placed beside the previous one.
+# arrival at the slow corner and the offset of the settings, each placed
+# beside the previous one.
 set ::clock_tree_built 1
 set cfg_port [$block findBTerm clk_cfg]
 set cfg_pin  [lindex [$cfg_port getBPins] 0]
@@ -45,15 +83,15 @@ set location [list [expr {double([$cfg_box xMax]) / $dbu + 1.0}] \
                    [expr {double([$cfg_box yMin] + [$cfg_box yMax]) / 2 / $dbu}]]
 
 set delays 0
-set lag [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
-puts [format "clk_cfg lags clk_core by %.1f ps" [expr {-$lag}]]
+set lag [expr {[mean_clock_arrival clk_core slow] + $clock_cfg_offset - [mean_clock_arrival clk_cfg slow]}]
+puts [format "clk_cfg arrives %.1f ps ahead of its aim" $lag]
 while {$lag > $clock_balance_step / 2 && $delays < $clock_balance_limit} {
     insert_buffer -buffer_cell $clock_balance_buffer -net [[$cfg_port getNet] getName] \
         -location $location -buffer_name clk_cfg_delay -net_name clk_cfg_delay
     incr delays
     estimate_parasitics -placement
-    set lag [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
-    puts [format "clk_cfg delay %d: lags clk_core by %.1f ps" $delays [expr {-$lag}]]
+    set lag [expr {[mean_clock_arrival clk_core slow] + $clock_cfg_offset - [mean_clock_arrival clk_cfg slow]}]
+    puts [format "clk_cfg delay %d: %.1f ps ahead of its aim" $delays $lag]
 }
 
 detailed_placement

@@ -25,9 +25,10 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     }
 }
 
-# clk_core's mean arrival less clk_cfg's at the slow corner, in ps
+# clk_core's mean arrival and the settings' offset less clk_cfg's at the slow
+# corner, in ps
 proc clock_lag {} {
-    expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}
+    expr {[mean_clock_arrival clk_core slow] + $::clock_cfg_offset - [mean_clock_arrival clk_cfg slow]}
 }
 
 proc figures {} {
@@ -61,8 +62,8 @@ foreach name $delays {
 set delay_step [expr {[llength $delays] ? $chain_end / [llength $delays] : $clock_balance_step}]
 set delay_change [expr {-round(-$lag / $delay_step)}]
 if {$delay_change < -[llength $delays]} { set delay_change -[llength $delays] }
-puts [format "eco: clk_cfg lags clk_core by %.1f ps, %d delays of %.1f ps, change %d" \
-    [expr {-$lag}] [llength $delays] $delay_step $delay_change]
+puts [format "eco: clk_cfg arrives %.1f ps ahead of its aim, %d delays of %.1f ps, change %d" \
+    $lag [llength $delays] $delay_step $delay_change]
 
 #==============================================================================
 # Repair round

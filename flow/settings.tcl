@@ -201,13 +201,22 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster     24
 set clock_max_skew    20
 
+# The macros' clock gates, and the buffers that each moves up its clock tree
+# once the tree is built (flow notes, section 9)
+set macro_gate_pattern {*u_sram_*.u_*_gate.u_icg}
+set macro_clock_lift   2
+
 # Widest net of the scan_en tree
 set scan_enable_fanout 64
 
-# Root delays of clk_cfg, about 24 ps each at the slow corner
+# Root delays of clk_cfg, about 24 ps each at the slow corner. clk_cfg's mean
+# arrival is aimed clock_cfg_offset ps after clk_core's, because its
+# configuration registers feed the command entries over short paths whose
+# hold the offset covers, while the few paths the other way have slack.
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step   24
 set clock_balance_limit  12
+set clock_cfg_offset     24
 
 #==============================================================================
 # Global route
