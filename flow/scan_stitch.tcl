@@ -120,11 +120,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set clock [expr {$chain == $scan_cfg_chain ? $scan_cfg_clock : "clk_core"}]
     if {![llength $flops]} { error "scan chain $chain is empty" }
 
-    # Never end on the first stage of a synchronizer
+    # Never end on the first stage of a synchronizer, and end on a register
+    # that the reset sets, so that scan_out is known from the first cycle
+    # after reset whatever traffic follows.
     for {set end [expr {[llength $flops] - 1}]} {$end >= 0} {incr end -1} {
-        if {![first_stage [lindex $flops $end] $clock]} break
+        set flop [lindex $flops $end]
+        if {![first_stage $flop $clock] && [string match $scan_end_pattern [$flop getName]]} break
     }
-    if {$end < 0} { error "scan chain $chain holds only first stages" }
+    if {$end < 0} { error "scan chain $chain holds no register that may end it" }
     set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
 
     # scan_in to the first SI

@@ -165,6 +165,9 @@ set scan_cfg_clock  clk_cfg
 # First stages of synchronizers, which no chain may end on. Stitching also
 # treats a register loaded straight from a port or from the other clock as one.
 set sync_first_stage {*sync*stage_reg[0]* *sync*meta*}
+# Registers with a synchronous reset, which synthesis names after its reset
+# flop ($_SDFF and $_SDFFE). A chain ends on one of them.
+set scan_end_pattern {*$_SDFF*}
 
 #==============================================================================
 # Placement
