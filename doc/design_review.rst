@@ -143,3 +143,51 @@ which passes on the design.
      - A command held in a skid buffer with all contexts busy copies its configuration only when a context frees, so a register write or rst_cfg_n after its acceptance changes it.
      - None needed in the design. No buffer stands ahead of the six contexts, cmd_ready is high only with a context free, and the copy is made at the accepting edge.
      - acceptance (registers rewritten after each of 24 acceptances with every context busy, rst_cfg_n alone after four, on both clock alignments)
+
+3. Review of the 1.2 GHz grade
+==============================
+
+The plan of the 1.2 GHz grade was read against the requirements and the
+measured figures of release 1.3, and the six cases below were worked through
+it. Each was a fault of the plan. The last column names the run record that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-21
+     - serious
+     - Scaling the fabric port's 470 ps with the period gives 415 ps, but its 90 ps over an abutting port is the route across the decoder, which does not get faster. At 833 ps the parent needs 336 + 90 = 426 ps, so flat timing would miss by about 11 ps on every m_axi\_ path.
+     - The m_axi\_ budget is 426 ps in the grade's limits and constraints (specification, section 5.1).
+     - Sign-off port budgets at 833 ps (run 2026-12-21 grade trial, release 2.0)
+   * - DR-22
+     - moderate
+     - The grade keeps the M9 straps while its power rises with frequency and SLVT. A drop found only at sign-off could call for a strap change, which breaks the drop-in abstract.
+     - Static IR drop judged on the first routed trial at the grade's workload with 2.27 mW added to each macro. It read 2.51% (VDD) and 2.13% (VSS), so the lower straps and via stacks were kept.
+     - Sign-off ir of layout F (run 2026-12-21 grade trial) and of layout H (release 2.0)
+   * - DR-23
+     - moderate
+     - The outline is frozen at 45.86% utilization, and registers added by stage splits and upsizing raise it. The plan kept both the outline and the 46% figure.
+     - The fixed outline governs. The grade's first synthesis starts it at 46.55%, reported and watched for density and overflow, not held to 46%.
+     - Floorplan check and global route overflow (0) of layouts F, G and H
+   * - DR-24
+     - moderate
+     - The command contexts' port paths had +62.1 ps at a 380 ps budget of 943 ps, about -4 ps at 336 of 833, and AXI4-Lite paths lose about 120 ps. Ports were not among the expected places.
+     - The trial counted failing end points by class, ports by prefix. After the flow's repair no port failed, and the command link's inputs were the widest group under 30 ps behind the tree. They closed inside the block with the configuration still copied at the accepting edge.
+     - Port classes in the grade trial, sign-off port budgets of layout H (release 2.0)
+   * - DR-25
+     - serious
+     - A register in the decoder's row-to-row chain (the first sample of a row from the row above, two rows a cycle) makes a tile take four cycles, about 49 cycles per block unscaled and 93 at 2:1.
+     - Stages only in feed-forward logic. No stage was needed, so the RTL is release 1.3's and every recurrence keeps its cycle.
+     - Workload run, 32 and 49 cycles per block (release 2.0)
+   * - DR-26
+     - moderate
+     - The plan allowed RTL changes only where Vt cannot close a path, yet spent SLVT only after the RTL changes, so no split could ever be justified.
+     - The trial used the flow's sizing and Vt swaps as they stood. Nothing failed after them, at 11.89% SLVT cells, so no RTL change was made.
+     - Failing end points by class, unit and depth, and SLVT share (run 2026-12-21 grade trial)

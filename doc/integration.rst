@@ -12,10 +12,14 @@ Tukuche-RFU integration notes
 Tukuche-RFU is delivered as a hard block for the decoder's top level, one
 instance for each inter-prediction pipe. It is flat on ASAP7, 208.98 x
 139.32 um, with its pins on the north and west edges, and is timed at
-1.06 GHz (943 ps) at SS (0.63 V, 100 C). The figures below are from
-release 1.2, whose layout is run 2026-12-20 layout E, signed off with the
+1.2 GHz (833 ps) at SS (0.63 V, 100 C). It is delivered as release 2.0, the
+1.2 GHz grade of release 1.3's function. Release 1.3 remains the 1.06 GHz
+(943 ps) part, built from tag v1.3 with its own views, and section 10 gives
+what the decoder changes between the two. The figures below are from
+release 2.0, whose layout is run 2026-12-21 layout H, signed off with the
 hold margin of section 3.4. It passed the sign-off command in full with
-65,451 placed cells (make signoff on a clean clone of commit b6874b7).
+67,011 placed cells (make signoff on a clean clone of commit 0932599, run
+2026-12-21 release 2.0).
 
 2. Views
 ========
@@ -106,10 +110,10 @@ covered by the tolerance, so it is reported.
 The layout tool's timer shortens the early delay of a gate whose inputs are
 driven by one net, as if they switched together, and the sign-off timer
 does not. The models are therefore written with that timer set to time such
-inputs one by one, so that they follow the sign-off timer. On layout E the
-check passes (make handoff of release 1.2). Every port figure lies within
-1.08 ps of flat timing, the input capacitances agree exactly, and the LEF
-and the Liberty reads pass. The release 1.0 models, written without that
+inputs one by one, so that they follow the sign-off timer. On layout H the
+check passes (make handoff of release 2.0). Every port figure lies within
+1.57 ps of flat timing (setup of s_axil_araddr[11] at SS), the input
+capacitances agree exactly, and the LEF and the Liberty reads pass. The release 1.0 models, written without that
 setting, were up to 18.3 ps pessimistic in hold on twelve clk_cfg inputs.
 
 3. Clocks
@@ -121,8 +125,9 @@ setting, were up to 18.3 ps pessimistic in hold on twelve clk_cfg inputs.
 clk_cfg must be clk_core divided by two at its source, phase aligned, so that
 every rising edge of clk_cfg falls on a rising edge of clk_core. Paths
 between the two clocks are timed as synchronous inside the block, and the
-parent must not declare them asynchronous. The block's own trees are
-balanced against each other at the crossing registers.
+parent must not declare them asynchronous. Inside the block, the mean
+arrival of clk_cfg at its registers is aimed 24 ps after that of clk_core at
+SS, as the specification derives in section 5.1.
 
 The two clocks enter on separate pins. The parent must deliver them to those
 pins within 20 ps of each other at SS and at FF, whichever of the two
@@ -145,25 +150,30 @@ Into the macros' pins (at rclk and wclk)      28 ps     19 ps
 
 The insertion delay of each clock, from its pin to the clock pins of its
 registers, is given below at both corners (``make clock-report`` on the final
-layout of run 2026-12-20 layout E, with its extraction, which is the
+layout of run 2026-12-21 layout H, with its extraction, which is the
 sign-off's). The arrivals are midway between the early and the late arrival
-of each register. The ten macros hang on the clk_core tree.
+of each register. The ten macros hang on the clk_core tree, two buffers
+above the flops' leaves.
 
 ==========  ======  ============  ========  ========  ========
 Clock       Corner  Sinks         Min ps    Mean ps   Max ps
 ==========  ======  ============  ========  ========  ========
-clk_core    SS      11,915 flops  218.3     225.2     235.4
-clk_core    SS      10 macros     223.9     227.2     231.4
-clk_cfg     SS      2,620 flops   223.4     228.1     232.3
-clk_core    FF      11,915 flops  132.3     138.3     147.8
-clk_core    FF      10 macros     136.3     138.6     142.4
-clk_cfg     FF      2,620 flops   133.0     139.3     144.2
+clk_core    SS      11,919 flops  236.9     243.9     272.6
+clk_core    SS      10 macros     208.0     215.5     224.5
+clk_cfg     SS      2,621 flops   264.7     266.9     270.7
+clk_core    FF      11,919 flops  140.6     147.4     165.3
+clk_core    FF      10 macros     125.6     131.5     140.1
+clk_cfg     FF      2,621 flops   159.1     161.7     164.5
 ==========  ======  ============  ========  ========  ========
 
-The tree of layout E has 945 buffers and reaches the flops 44.5 ps earlier
-at SS, on the mean, than the tree of release 1.1 (908 buffers), read with
-the sign-off's extraction of each layout. It was built on a new placement
-(runs/hold_repair.rst).
+The macros clock 28.4 ps ahead of the flops' mean at SS and 15.9 ps at FF,
+which gives their write data pins hold time from the flops that drive them
+(specification, section 5.1.5), and clk_cfg arrives 23.0 ps after clk_core
+at SS and 14.3 ps at FF, against the aim of 24 ps at SS (section 3.1).
+The tree of layout H has 978 buffers and 4 clk_cfg root delays, against 945
+buffers on layout E (release 1.3). It reaches the flops 18.7 ps later at SS,
+on the mean, than layout E's tree (225.2 ps), in part because the moved
+macro gates load its upper levels (runs/grade_layout.rst).
 
 The port budgets of the constraints count from the clock at a register near
 the mean arrival, not from the clock pin. The Liberty views count their arcs
@@ -191,11 +201,12 @@ clk_cfg     FF      4.4 ps     46 ps
 
 The block meets setup at SS and hold at SS and FF, in both modes, at every
 pairing of the two ends (``make clock-pin-timing`` on the final layout of
-run 2026-12-20 layout E, in make signoff of release 1.2). Only the
-crossings between the two clocks move with the transitions. Their hold is
-thinnest with clk_core at the high end and clk_cfg at the low end, +3.2 ps
+run 2026-12-21 layout H, in make signoff of release 2.0). The crossings
+between the two clocks move most with the transitions. Their hold is
+thinnest with clk_core at the high end and clk_cfg at the low end, +4.5 ps
 at FF, on top of the 20 ps skew allowance of section 3.1 and the 6 ps
-margin of section 3.4.
+margin of section 3.4. The thinnest hold of any class is +2.2 ps at FF,
+at a scan input with both pins at the low end.
 
 3.4 Hold margin
 ---------------
@@ -301,7 +312,7 @@ scan on M4. The south and east edges have no pins.
 VDD and VSS are pins on M9, ten straps each, 1.6 um wide at a pitch of
 21.6 um, running north to south over the core. The centre of each VSS strap
 lies 2.64 um west of that of a VDD strap. The straps are given below by the
-x of their centres, from the final DEF of layout E (the grid is that of
+x of their centres, from the final DEF of layout H (the grid is that of
 every release).
 
 =====  =======================  ========  ======  =====================
@@ -314,42 +325,46 @@ VDD    10.196 + 21.6 k um       1.6       10      2.151 to 137.876
 6.2 Workload power
 ------------------
 
-The workload power of the block was 66.27 mW in the sign-off of layout E,
+The workload power of the block was 75.65 mW in the sign-off of layout H,
 measured at the typical corner with the activity of the testbench's
-workload run. It divides as below.
+workload run at 833 ps. It divides as below.
 
 =======================================================  ==========
 Part                                                     Power
 =======================================================  ==========
-Ten macros, their Liberty power plus 2 mW each assumed    47.29 mW
-Standard cells                                            18.99 mW
-Total                                                     66.27 mW
+Ten macros, their Liberty power plus 2.27 mW each         53.42 mW
+assumed
+Standard cells                                            22.23 mW
+Total                                                     75.65 mW
 =======================================================  ==========
 
-The standard cells' power divides by component as below, for release 1.1
-(layout D) and release 1.2 (layout E), from ``make power-components`` on the
-sign-off's power run of each layout, with the hold cells from ``make
-added-cells``. The clock tree holds its buffers and the clk_cfg root delays,
-and the clock gates are the ICG cells. Registers are the scan flip-flops, and
+The standard cells' power divides by component as below, for release 1.3
+(the ECO on layout E, at 943 ps) and release 2.0 (layout H, at 833 ps),
+from ``make power-components`` on the sign-off's power run of each layout,
+with the hold cells from ``make added-cells`` (run 2026-12-21 release 2.0).
+The clock tree holds its buffers and the clk_cfg root delays, and the clock
+gates are the ICG cells. Registers are the scan flip-flops, and
 combinational logic is every other cell.
 
-=====================  =======  =========  =======  =========
-Component              1.1      1.1        1.2      1.2
-                       cells    power      cells    power
-=====================  =======  =========  =======  =========
-Clock tree             912      3.92 mW    947      4.00 mW
-Clock gates            353      0.46 mW    353      0.48 mW
-Registers              14,535   8.23 mW    14,535   8.25 mW
-Hold cells             2,410    0.42 mW    1,995    0.34 mW
-Combinational logic    47,340   5.91 mW    47,621   5.91 mW
-Standard cells         65,550   18.94 mW   65,451   18.99 mW
-=====================  =======  =========  =======  =========
+=====================  ========  =========  ========  =========
+Component              1.3       1.3        2.0       2.0
+                       cells     power      cells     power
+=====================  ========  =========  ========  =========
+Clock tree             947       4.00 mW    982       4.81 mW
+Clock gates            353       0.48 mW    353       0.54 mW
+Registers              14,540    8.28 mW    14,540    9.36 mW
+Hold cells             1,998     0.34 mW    1,512     0.30 mW
+Combinational logic    47,800    5.98 mW    49,624    7.22 mW
+Standard cells         65,638    19.09 mW   67,011    22.23 mW
+=====================  ========  =========  ========  =========
 
-Release 1.2 spends 86.8 uW less on hold cells, but its clock tree, built
-anew on a new placement, takes 83.6 uW more, and the standard cells 49.6 uW
-more in all. The macros' share rests on their typical-only model and on the
-2 mW that the specification assumes for each, so these figures are
-estimates.
+At the same workload the grade's standard cells draw 16.4% more, where the
+clock alone gives 13.2%. The macros' share rests on their typical-only
+model and on the 2.27 mW that the grade's sign-off assumes for each, the 2
+mW of the specification scaled with frequency, so these figures are
+estimates. The energy per block, the workload power times the period times
+the cycles per block, is about the same at both grades: 2.02 nJ at 1.2 GHz
+and 2.00 nJ at 1.06 GHz unscaled.
 
 6.3 IR drop
 -----------
@@ -365,13 +380,17 @@ signoff/tukuche_rfu.power.toml. The drops and the share left to the parent
 are given below.
 
 =====  ================================  ========  ======================
-Rail   Block, sign-off of layout E       Limit     Left to the parent
+Rail   Block, sign-off of layout H       Limit     Left to the parent
 =====  ================================  ========  ======================
-VDD    2.21% (15.5 mV)                   3%        0.79%
-VSS    1.88% (13.2 mV)                   3%        1.12%
+VDD    2.51% (17.6 mV)                   3%        0.49%
+VSS    2.13% (14.9 mV)                   3%        0.87%
 =====  ================================  ========  ======================
 
-The worst point of both rails is at the macro u_win_buf.g_slice[2].u_sram_odd.
+Release 1.3 at 1.06 GHz drops 2.21% (15.5 mV) on VDD and 1.88% (13.2 mV) on
+VSS, so the grade leaves the parent 0.30 and 0.25 points less. The sign-off
+of the grade adds 2.27 mW to each macro, the 2 mW of the specification scaled
+with frequency. The worst point of both rails is at the macro
+u_win_buf.g_slice[2].u_sram_odd.
 The parent's grid must hold its own drop to the M9 straps within these
 shares at the same feed points. Feeding the straps elsewhere changes the
 block's drop, which must then be measured again. Both drops rest on the
@@ -486,24 +505,24 @@ the clk_cfg registers. Every stage inverts, because the kit's scan flip-flop
 has an inverted output only. A chain of even length delivers its input true
 and one of odd length delivers it inverted. Repair put pairs of inverters on
 some chain nets, which leave the parity as it is. The chains are given
-below, from the scan chain list of run 2026-12-20 layout E
+below, from the scan chain list of run 2026-12-21 layout H
 (handoff/tukuche_rfu_scan_chains.txt), which is traced through the final
 netlist and checked against the chain record of the clock tree stage.
 
 =====  ========  ===========  ============  ======  ===========  ==========
 Chain  Clock     Scan in      Scan out      Length  Inversions   Output
 =====  ========  ===========  ============  ======  ===========  ==========
-0      clk_core  scan_in[0]   scan_out[0]   1,702   1,702        true
-1      clk_core  scan_in[1]   scan_out[1]   1,702   1,702        true
-2      clk_core  scan_in[2]   scan_out[2]   1,702   1,702        true
-3      clk_core  scan_in[3]   scan_out[3]   1,702   1,702        true
-4      clk_core  scan_in[4]   scan_out[4]   1,702   1,702        true
-5      clk_core  scan_in[5]   scan_out[5]   1,702   1,704        true
-6      clk_core  scan_in[6]   scan_out[6]   1,703   1,705        inverted
-7      clk_cfg   scan_in[7]   scan_out[7]   2,620   2,620        true
+0      clk_core  scan_in[0]   scan_out[0]   1,702   1,710        true
+1      clk_core  scan_in[1]   scan_out[1]   1,703   1,707        inverted
+2      clk_core  scan_in[2]   scan_out[2]   1,703   1,705        inverted
+3      clk_core  scan_in[3]   scan_out[3]   1,702   1,714        true
+4      clk_core  scan_in[4]   scan_out[4]   1,703   1,711        inverted
+5      clk_core  scan_in[5]   scan_out[5]   1,703   1,719        inverted
+6      clk_core  scan_in[6]   scan_out[6]   1,703   1,719        inverted
+7      clk_cfg   scan_in[7]   scan_out[7]   2,621   2,621        inverted
 =====  ========  ===========  ============  ======  ===========  ==========
 
-The scan shift simulation of the project's checks on layout E shifted every
+The scan shift simulation of the project's checks on layout H shifted every
 chain of the final netlist with these parities and no mismatch.
 
 scan_en reaches the flip-flops through a buffer tree built with at most 64
@@ -513,34 +532,78 @@ of the 10 ns period.
 9. Limits of the sign-off
 =========================
 
-The sign-off of layout E passed, but some of its checks rest on samples,
+The sign-off of layout H passed, but some of its checks rest on samples,
 simulation or assumed figures, as listed below.
 
 * DRC: the deck checked 59 of the die's 294 windows. The others were not
   checked.
 * Equivalence: the sign-off command's comparison of the final netlist with
-  the RTL settled 1,153 of its 45,277 compare points, in the address
+  the RTL settled 1,164 of its 45,243 compare points, in the address
   generator's multiplier inputs, on 20,000 random cycles rather than by
-  proof. The project's own equivalence run proved the stitched netlist, taken
-  after global placement, equal to the RTL in full (CI of commit 44784e0).
+  proof. The project's own equivalence run proved the stitched netlist of
+  the grade, taken after global placement, equal to the RTL in full (CI of
+  commit 0932599).
 * Mutants: 29 of 30 were caught. The survivor removes the reset term of a
   macro's read clock gate, which changes no port. The testbench's RTL build
   fails on it, but the sign-off command's mutation run sees the ports alone
   (README, section 1, and the testbench description, section 5).
-* Power and IR drop rest on the macros' typical-only views and 2 mW for each
-  macro, so both are estimates, as are the Liberty arcs through the macros.
+* Power and IR drop rest on the macros' typical-only views and 2.27 mW for
+  each macro, so both are estimates, as are the Liberty arcs through the
+  macros.
 * Hold: the margins of section 3.4 are derived from the sign-off command's
   notes on flat timing of ASAP7 blocks and from the kit's gate delays, not
   from a flat timing run of this block in a parent, which this project has
-  not made. The thinnest hold checks are at the macros' write data pins,
-  +0.7 ps over their 11 ps margin at FF.
+  not made. The thinnest hold checks are at scan inputs, +2.2 ps over
+  their 6 ps margin at FF, and at the macros' write data pins, +2.4 ps over
+  their 11 ps margin.
 * Abstract: the Liberty views follow the sign-off timer, which times every
   input of a gate alone. Where one net drives several inputs of a gate, the
-  layout tool's timer reads the early delay shorter, and under the port
-  budgets it reads hold at s_axil_araddr[4] as +55.7 ps at FF against the
-  sign-off timer's +65.9 ps. That reduction is in neither the sign-off nor
-  the models.
+  layout tool's timer reads the early delay shorter. On layout E, under
+  release 1.3's port budgets, it read hold at s_axil_araddr[4] as +55.7 ps
+  at FF against the sign-off timer's +65.9 ps. That reduction is in neither
+  the sign-off nor the models, and it was not measured again on layout H.
 * Pin access: the parent run of section 7.4 uses the layout tool's router
   alone, which also reached the pins of the release 1.0 abstract inside
   their obstructions, so the pin clearance rests on the kit's spacing rule
   and on the narrower trials of that run.
+
+10. What the decoder changes for the grade
+==========================================
+
+Release 2.0 takes the place of release 1.3 in the decoder, and only the
+clocks, the port budgets and the views change. clk_core runs at 833 ps and
+clk_cfg at 1,666 ps. clk_cfg is still clk_core divided by two at its source
+and phase aligned with it, and the parent must still deliver the two pins
+within 20 ps of each other (section 3.1). Scan shift stays at 10 ns, and the
+uncertainties of section 3.1 and the hold margins of section 3.4 are
+unchanged.
+
+The port budgets of the functional mode are given below for both grades.
+Each is the maximum input or output delay that the parent takes outside the
+block, with a minimum of 0, as the specification derives in section 5.1.3.
+The shift mode keeps 4 ns at every port.
+
+====================================  ==========  ==========
+Ports                                 1.06 GHz    1.2 GHz
+====================================  ==========  ==========
+m_axi\_                               470 ps      426 ps
+cmd\_                                 380 ps      336 ps
+pred\_                                380 ps      336 ps
+rst_core_n, rst_cfg_n                 380 ps      336 ps
+scan_en, scan_in, scan_out            380 ps      336 ps
+s_axil\_                              850 ps      751 ps
+====================================  ==========  ==========
+
+The views that change are both Liberty views (SS and FF), the netlist, the
+SPEF, the SDC of both modes, the scan chain list and the GDS, whose cells are
+placed anew inside the outline. The abstract LEF, the pin list, the outline,
+the pins and their order, and the M9 straps with their cut-outs are those of
+release 1.3 and do not change. The parent's floorplan, pin access and grid
+therefore stay as they are.
+
+The memory keeps its latency in nanoseconds, so at 833 ps its first read beat
+comes 55 cycles after the request, against 48 cycles of 943 ps. With the
+first beat at 55 cycles the workload run gives 33 cycles per block unscaled
+and 50 at 2:1 (``make bench-latency``, run 2026-12-21 release 2.0), against
+32 and 49 at 48 cycles. Both stay within the targets of 36 and 64 cycles,
+so the decoder needs no change to its memory path for the grade.

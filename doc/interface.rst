@@ -18,8 +18,8 @@ arithmetic of positions and filters follows ITU-T H.266 (V3, 09/2023), clauses
 8.5.6.3.1 and 8.5.6.3.2, and is restated in section 6 so that a model can be
 written from it.
 
-The block has two clocks. clk_core (943 ps) runs the datapath and every port
-except the AXI4-Lite slave. clk_cfg (1,886 ps) is divided from clk_core at the
+The block has two clocks. clk_core (833 ps) runs the datapath and every port
+except the AXI4-Lite slave. clk_cfg (1,666 ps) is divided from clk_core at the
 source and is phase aligned with it, so every rising edge of clk_cfg coincides
 with a rising edge of clk_core. The AXI4-Lite slave and the configuration
 registers run on clk_cfg.

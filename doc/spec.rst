@@ -21,10 +21,13 @@ follow ITU-T H.266, clauses 8.5.6.3.1 and 8.5.6.3.2. The ports, registers and
 the arithmetic are given in the interface description, which is part of this
 specification.
 
-The block is flat on ASAP7 and is to be signed off at 1.06 GHz (943 ps) at the
-SS corner (0.63 V, 100 C). The requirements plan about 50,000 placed standard
-cells and ten fakeregfile_64x64 macros. At the four filter lanes that the
-throughput needs, the routed block holds 65,550 cells (section 7).
+The block is flat on ASAP7 and is to be signed off at 1.2 GHz (833 ps) at the
+SS corner (0.63 V, 100 C) as release 2.0, the speed grade of release 1.3's
+function. Release 1.3 remains the 1.06 GHz (943 ps) part, built from its tag
+(v1.3), with the same outline, pins and M9 straps. The requirements plan about
+50,000 placed standard cells and ten fakeregfile_64x64 macros. At the four
+filter lanes that the throughput needs, the routed block of the grade holds
+67,011 cells, and that of release 1.3 65,638 (section 7).
 
 The RTL was frozen at commit 239fa03. The outline that the 46% starting
 utilization and the 3:2 rectangle give, 208.98 x 139.32 um (29,115.1 um2), is
@@ -40,6 +43,15 @@ STATUS.HDR_EMPTY, and ID reads 0x5246_0101 (interface description, sections
 3 and 5). It was built first as a functional ECO on release 1.2's routed
 layout (release 1.3), and the RTL now holds it. Samples, read requests and
 cycles per block are unchanged by it.
+
+The RTL of the grade is release 1.3's RTL, frozen for the grade at commit
+71d864c, which took release 1.3's function into rtl/. Later RTL changes need a
+reason from a report, a review or a failing test. None has been made, because
+the grade's trial at 833 ps (run 2026-12-21 grade trial) left no failing end
+point after the flow's sizing and Vt swaps (design review DR-26). The grade
+keeps release 1.3's outline, and the 46% starting utilization is not applied
+again. The grade's first synthesis starts the outline at 46.55%, against
+45.86% for release 1.3 (design review DR-23).
 
 
 2. Data flow
@@ -146,14 +158,14 @@ group travels in the sideband.
 
 The block has the two clocks below. clk_cfg is divided from clk_core at the
 source and is phase aligned with it, so crossings between them are timed as
-synchronous paths and no clock group or false path separates them. The two
-trees must be balanced against each other at the crossing registers.
+synchronous paths and no clock group or false path separates them. The
+periods are those of the 1.2 GHz grade.
 
 =========  ========  ========  ==============================================
 Clock      func      shift     Registers
 =========  ========  ========  ==============================================
-clk_core   943 ps    10 ns     datapath, read master, command and output ports
-clk_cfg    1,886 ps  10 ns     AXI4-Lite slave and configuration registers
+clk_core   833 ps    10 ns     datapath, read master, command and output ports
+clk_cfg    1,666 ps  10 ns     AXI4-Lite slave and configuration registers
 =========  ========  ========  ==============================================
 
 Every register with an enable is clocked through an rfu_clk_gate. Because the
@@ -183,6 +195,20 @@ HDR_EMPTY       u_addr_gen.evt_hdr_empty       u_cfg_regs.event_held[4]  u_cfg_r
 
 No clk_cfg strobe crosses to clk_core. CTRL.ENABLE and the configuration
 registers are levels, read by the command interface at the acceptance edge.
+
+The two trees are not balanced to equal mean arrivals. The mean arrival of
+clk_cfg at its registers is aimed 24 ps after that of clk_core at the slow
+corner, which is one root delay buffer (a BUFx4). Most crossing paths run from
+the configuration registers into the command contexts, which copy them at the
+accepting edge over short paths. The later clk_cfg edge gives those paths 24
+ps of hold and takes 24 ps of their setup, which short paths can spare. The
+only paths from clk_core to clk_cfg, the five status events of the table
+above, lose 24 ps of hold, and they have slack for it. The crossings took 956
+hold cells on layout F (run 2026-12-21 grade trial), and with the offset and
+the macro clock of section 5.1.5 they took 177 on layout H, the released
+layout (run 2026-12-21 layouts G and H). The offset lies inside the block's trees. The skew allowance
+between the two pins below and the inter-clock uncertainties that carry it are
+unchanged.
 
 The two clocks enter on separate pins, and the parent cannot deliver them
 with zero skew. The allowance for the skew between the clk_core and clk_cfg
@@ -324,6 +350,102 @@ Macro input pins      2     25
 Other end points      2     5
 ====================  ====  ====
 
+5.1.3 Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port's budget is the part of its clock period that the parent takes outside
+the block, given to the constraints as the maximum input or output delay. The
+minimum is 0 at every port. Because the decoder moves to the faster grade as a
+whole, the abutting ports (cmd\_, pred\_, the resets, scan and every other
+functional port) keep their share of the period, 380 x 833 / 943 = 335.7 ps,
+taken as 336 ps. The AXI4-Lite slave keeps its share of clk_cfg, 850 x 1,666 /
+1,886 = 750.8 ps, taken as 751 ps. The fabric port (m_axi\_) had 90 ps more
+than an abutting port, for the route across the decoder, whose delay does not
+scale with the clock. It keeps those 90 ps over the abutting ports, 336 + 90 =
+426 ps. A plain scaling, 470 x 833 / 943 = 415 ps, would leave the parent
+about 11 ps short on every m_axi\_ path in flat timing (design review DR-21).
+
+The budgets at both grades are given below.
+
+========================================  =========  =========  ========  ==========================
+Ports                                     Clock      1.06 GHz   1.2 GHz   Rule
+========================================  =========  =========  ========  ==========================
+m_axi\_                                   clk_core   470 ps     426 ps    abutting budget + 90 ps
+cmd\_, pred\_                             clk_core   380 ps     336 ps    share of the period
+rst_core_n, scan_en, scan chains 0 to 6   clk_core   380 ps     336 ps    share of the period
+rst_cfg_n, scan chain 7                   clk_cfg    380 ps     336 ps    as the abutting ports
+s_axil\_                                  clk_cfg    850 ps     751 ps    share of the period
+Every port, shift mode                    both       4 ns       4 ns      unchanged
+========================================  =========  =========  ========  ==========================
+
+5.1.4 Clock tree aims
+~~~~~~~~~~~~~~~~~~~~~
+
+The aims of both trees at 833 ps are derived from the grade's first layout
+and the sign-off's clock rules. The port budgets count from the mean clock
+arrival at the registers, so the insertion delay costs the ports nothing,
+and the parent sees it inside the Liberty arcs. It costs the block through
+the 5% derates, which charge about a tenth of every unshared clock path to
+setup and hold. Eight levels of LVT buffers reach the flops in about 240 ps
+at SS, of which the last two or three levels, about 100 ps, are unshared
+between neighbouring branches, so the derates cost up to 10 ps there. A
+deeper tree would spend more of the 833 ps period on derates than the
++16.5 ps that the flop paths had after placement with ideal clocks (run
+2026-12-21 grade trial).
+
+The skew aim follows from the same margin. The tree builder holds the skew
+of each tree to 20 ps, 2.4% of the period, which the filters' paths can
+absorb. Registers on port paths must lie within 5% of the period of the
+mean arrival at every corner (41.7 ps), which the sign-off checks, and the
+aim is 30 ps so that the port budgets keep their meaning. The macros are
+aimed two buffer delays ahead of the flops (section 5.1.5), and clk_cfg 24
+ps after clk_core (section 5.1). The aims and the arrivals of the released
+layout, layout H, are given below (``make clock-report``, final extraction,
+and the sign-off's figures).
+
+=====================================  ============  ===================
+Quantity                               Aim           Layout H
+=====================================  ============  ===================
+clk_core mean arrival at flops, SS     about 250 ps  243.9 ps
+clk_core flop spread, SS               none stated   35.7 ps
+Skew of each tree, builder             20 ps         within 20 ps
+Port register skew, sign-off           30 ps         19.0 ps
+Macros ahead of the flops' mean, SS    two buffers   28.4 ps
+clk_cfg after clk_core, SS             24 ps         23.0 ps
+=====================================  ============  ===================
+
+The flop spread includes the delay of the register clock gates, whose
+branches arrive later than ungated ones, and the load that the moved macro
+gates put on the upper levels of the tree (run 2026-12-21 layouts G and H).
+
+5.1.5 Macro clock
+~~~~~~~~~~~~~~~~~
+
+The macros' input pins are driven over short paths from registers on the
+clk_core tree. Each such path must deliver its data after the macro's clock
+edge by the model's hold time of 50 ps, which its typical-only view gives at
+every corner, plus the 19 ps of hold uncertainty at the macros' clock pins
+(section 5.1.2). With the macro clocks balanced against the registers that
+write them, a register's clock-to-output and a short wire fall short of that,
+and every such bit needs hold cells.
+
+Each macro clock gate (the rclk and wclk gates inside rfu_sram_64x64) is
+therefore moved two buffers up its clock tree once the tree is built. The gate
+is moved onto the net that feeds its leaf buffer, twice, and a leaf buffer
+left without loads is removed. The macros then clock about two buffer delays
+ahead of the registers that write them, which adds that much to the hold of
+their input pins. The macro input pins took 922 hold cells on layout F (run
+2026-12-21 grade trial), and with the move 467 on layout H, the released
+layout (run 2026-12-21 layouts G and H). Layout G, whose placement and tree
+differed, took 45, so the count moves with the placement.
+
+The same two buffer delays are taken from the setup into the macros' input
+pins, which has wide slack, and the enables of the moved gates are checked
+against the earlier clock. Read data also leaves the macros earlier. That
+adds to the setup of the paths into the read register and takes from their
+hold, which the macros' early clock-to-output of 148 ps (0.68 x 218 ps)
+covers.
+
 5.2 Resets
 ----------
 
@@ -362,6 +484,12 @@ both passes, so about six commands are in flight at 36 cycles per block. Header
 reads run at least one command ahead of tile reads, and the header store holds
 the bytes of two commands, so the header round trip is hidden.
 
+The 48 cycles are those of a memory at 943 ps. At the grade's 833 ps the
+same memory returns its first beat after 55 cycles. The workload run with
+that latency gives 33 cycles per block unscaled and 50 at 2:1 (``make
+bench-latency``, run 2026-12-21 release 2.0), within both targets, so the
+grade hides the longer latency in cycles without a change of the design.
+
 7. Size
 =======
 
@@ -385,6 +513,10 @@ FILTER_LANES    Cells        Registers    Area um2    Cycles/block, 1:1       Cy
 These figures are from the RTL frozen at 239fa03. The command word of DR-18
 brought FILTER_LANES = 4 to 59,438 cells and 14,535 registers at synthesis
 (make synth, 2026-12-20), at the same throughput.
+
+The grade's synthesis at 833 ps gives 60,768 cells and 14,540 registers
+(sign-off of run 2026-12-21 release 2.0), against 58,245 cells for release
+1.3's RTL at 943 ps, and its routed layout holds 67,011 cells.
 
 FILTER_LANES = 4 is the smallest setting that meets both throughput targets
 (36 and 64 cycles per block), so it is the one used. Two and three lanes
@@ -487,26 +619,32 @@ M8         1.600     1.000       10.8        mesh
 M9         1.600     1.000       21.6        mesh and supply pins
 =========  ========  ==========  ==========  ==============================
 
-The straps are sized against the static drop limit of 3% per rail with 2 mW
-assumed for each macro. The drop is measured with the supply fed at modelled
-flip-chip bumps, 16 um pads on every second M9 strap of each rail in four rows
-34.2 um apart, five feed points a pad. The stacks from M5 to M8 hold six rows
-of cuts, so their M6 and M7 pads stay within the deck's width rules.
+The straps were sized at 1.06 GHz against the static drop limit of 3% per rail
+with 2 mW assumed for each macro. The grade keeps the M9 straps, and its
+sign-off adds 2.27 mW to each macro's workload power, the 2 mW scaled with
+frequency (2 x 943 / 833). The drop is measured with the supply fed at
+modelled flip-chip bumps, 16 um pads on every second M9 strap of each rail in
+four rows 34.2 um apart, five feed points a pad. The stacks from M5 to M8 hold
+six rows of cuts, so their M6 and M7 pads stay within the deck's width rules.
 
 8.5 Clock and scan
 ------------------
 
-Flip-flops and clock buffers are LVT, and SLVT is used only where repair
-needs it, within 28% of the cells. The macros' clock pins hang on the
-register tree. Scan has eight chains: the clk_core registers form chains 0
-to 6 of 1,702 or 1,703 flip-flops, split by height, and the 2,620 clk_cfg
-registers form chain 7. Flip-flops are swapped for scan flip-flops after the
-floorplan and stitched by location after global placement. Once the clock
-tree is built, each chain is put in order again: its registers and its ends
-stay, but registers on one leaf net of the tree follow each other, so that few
-shift hops run between branches with different arrivals and need hold
-padding. ASAP7's scan flip-flop has an inverted output only, so every stage
-of a chain inverts.
+Flip-flops and clock buffers are LVT, and SLVT is used only where repair needs
+it, within 28% of the cells. The macros' clock pins hang on the register tree,
+with their clock gates two buffers above the leaves that the tree was built
+with (section 5.1.5). Scan has eight chains: the clk_core registers form
+chains 0 to 6 of 1,702 or 1,703 flip-flops, split by height, and the 2,621
+clk_cfg registers form chain 7. Flip-flops are swapped for scan flip-flops
+after the floorplan and stitched by location after global placement. Each
+chain ends on a register with a synchronous reset that is not a
+synchronizer's first stage, so that scan_out holds a known value once the
+functional reset has been applied. Once the
+clock tree is built, each chain is put in order again: its registers and its
+ends stay, but registers on one leaf net of the tree follow each other, so
+that few shift hops run between branches with different arrivals and need hold
+padding. ASAP7's scan flip-flop has an inverted output only, so every stage of
+a chain inverts.
 
 9. Verification
 ===============
