@@ -213,3 +213,48 @@ are ideal and wires are estimated from placement.
      - 0
      - 11,088.8 cells
      - release_1_3.rst
+   * - 2026-12-21 grade trial, layout F
+     - GDS at 833 ps, full sign-off (views and record not built)
+     - +16.5 (sign-off)
+     - 0
+     - +1.5 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,401.8 cells
+     - grade_trial.rst
+   * - 2026-12-21 tree trials (gates one buffer up, gates placed beside the buffer)
+     - GDS at 833 ps, hold cells counted, not signed off
+     - +14.7 and +10.1 (layout tool)
+     - 0
+     - +1.5 and +1.1 (layout tool)
+     - 0
+     - 0
+     - not recorded
+     - grade_layout.rst
+   * - 2026-12-21 layout G
+     - make signoff, PASS; own check reset_x_netlist failed
+     - +15.9 (sign-off)
+     - 0
+     - +2.3 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,240.2 cells
+     - grade_layout.rst
+   * - 2026-12-21 layout H
+     - GDS; make signoff on a clean clone of 0932599, PASS with every own check
+     - +17.1 (sign-off)
+     - 0
+     - +2.2 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,233.1 cells
+     - grade_layout.rst, release_2_0.rst
+   * - 2026-12-21 release 2.0
+     - make signoff from a clean clone of the tag; release run
+     - +17.1 (sign-off)
+     - 0
+     - +2.2 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,233.1 cells
+     - release_2_0.rst
