@@ -62,6 +62,15 @@ The mutation run caught 29 of 30 mutants (all 20 of control). The survivor
 is the one of release 1.3, the reset term of a macro's read clock gate
 (rtl/rfu_sram_64x64.v, line 29), which no port shows.
 
+This run covers four cases of the design review's section 3. DR-21: the
+sign-off timed every m_axi\_ port at its 426 ps budget, and the port class
+kept +38.8 ps of setup (section 2.2). DR-22: the ir check read 2.51% on VDD
+and 2.13% on VSS at the grade's workload with 2.27 mW for each macro, on the
+straps of release 1.3. DR-24: no port end point failed, and the command
+link's entries hold the port class's worst setup. DR-25: the RTL is release
+1.3's, every recurrence keeps its cycle, and the workload run gave 32 and 49
+cycles per block.
+
 2. Figures against release 1.3
 ==============================
 
