@@ -250,7 +250,7 @@ are ideal and wires are estimated from placement.
      - 11,233.1 cells
      - grade_layout.rst, release_2_0.rst
    * - 2026-12-21 release 2.0
-     - make signoff from a clean clone of the tag; release run
+     - make signoff from a clean clone of tag v2.0, PASS with every own check; release run, PASS with the record check
      - +17.1 (sign-off)
      - 0
      - +2.2 (sign-off, with the hold margin)

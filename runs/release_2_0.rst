@@ -258,11 +258,53 @@ Both commands printed nothing and returned 0.
 4. Runs of the tagged commit
 ============================
 
-The release is tagged v2.0 on the commit that adds this record. ``make
-signoff`` on a clean clone of the tag, and the release run of the sign-off
-command (``signoff run signoff/tukuche_rfu_1200.toml --release``) on another
-clean clone of it, are made on the tagged commit, and their outcome is
-written into this section by the commit that follows the tag.
+The release is tagged v2.0 on commit ff17dfb, which adds this record in the
+form that it had before this section was written. Two clean clones of the
+tag were made, with their build folders empty, and ran side by side with
+each other and a CI run of the tag (``.ci/run``, passed in 738 s).
+
+``make signoff SIGNOFF_FLAGS=--record`` on the first clone built the whole
+layout and the views and ran the sign-off command and every own check in one
+go, in 4,406 s. It ended in SIGNOFF PASS (29 checks passed), every own check
+passed, and the figures that it wrote left runs/signoff.csv unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS tukuche_rfu_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   CHECK slvt_share_pct 11.63 28.00 PASS
+   CHECK window_read_depth 3 3 PASS
+   CHECK route_overflow 0 0 PASS
+   CHECK read_bus_length_ratio 1.077 1.30 PASS
+   CHECK reset_x_rtl 0 0 PASS
+   CHECK reset_x_netlist 0 0 PASS
+   CHECK scan_shift 0 0 PASS
+   CHECK abstract_mismatches 0 0 PASS
+   CHECK pin_access_faults 0 0 PASS
+   CHECK clock_pin_failing_endpoints 0 0 PASS
+   CHECK hold_margin_shortfalls 0 0 PASS
+
+On the second clone, ``make handoff power-sources`` built the layout and
+the views, and ``signoff run signoff/tukuche_rfu_1200.toml --release -j 6``
+then ended in SIGNOFF PASS with the record check passed, in 3,265 s
+(excerpt).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 1321 s
+   PASS  equiv        6 of 6 items passed, 1440 s
+   PASS  bench        16 of 16 items passed, 1745 s
+   PASS  ir           2 of 2 items passed, 2246 s
+   PASS  drc          3 of 3 items passed, 3104 s
+   PASS  mutants      2 of 2 items passed, 3223 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tukuche_rfu_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The final DEF of both clones equals that of the clone of commit 0932599
+byte for byte. Two sign-off runs and their flows shared the machine, and
+its memory stayed under 28 of 47 GB in use at the readings taken.
 
 The lock check of tag v1.3 was run on a clone at that tag (``signoff run
 signoff/tukuche_rfu.toml --only lock``). It failed on the two files that
