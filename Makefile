@@ -416,6 +416,7 @@ release-signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
 	$(MAKE) --no-print-directory check-pin-access || failed="$$failed check-pin-access"; \
 	$(MAKE) --no-print-directory clock-pin-timing || failed="$$failed clock-pin-timing"; \
 	$(MAKE) --no-print-directory check-hold-margin || failed="$$failed check-hold-margin"; \
+	$(MAKE) --no-print-directory check-setup-margin || failed="$$failed check-setup-margin"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed (open items stand in signoff/pending)"; exit 1; fi
 
 .PHONY: release-signoff

@@ -204,7 +204,7 @@ ECO_CHECK_VARS := CHECKS=build/checks_eco CHECK_LAYOUT=$(ECO_BUILD)/final/$(DESI
                   CHAIN_RECORD=$(ECO_BUILD)/function/reports/scan_chains.txt \
                   GROUTE_DB=$(ECO_BUILD)/function/$(DESIGN).odb ROUTED_DEF=$(ECO_BUILD)/final/$(DESIGN).def \
                   RESET_FILES=$(ECO_SRC)/files.f ABSTRACT_VIEWS=$(ECO_BUILD)/handoff \
-                  ABSTRACT_DEF=$(ECO_BUILD)/final/$(DESIGN).def HOLD_MARGIN_RUN=$(ECO_SIGNOFF)
+                  ABSTRACT_DEF=$(ECO_BUILD)/final/$(DESIGN).def MARGIN_RUN=$(ECO_SIGNOFF)
 
 #==============================================================================
 # Hand-off views of the ECO
@@ -264,6 +264,7 @@ eco-signoff: $(ECO_BUILD)/final/done $(ECO_HANDOFF)/done
 	$(MAKE) --no-print-directory clock-pin-timing CLOCK_PIN_DESIGN=$(ECO_BUILD)/final/$(DESIGN).v \
 	    CLOCK_PIN_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef CLOCK_PIN_WORK=build/clock_pins_eco || failed="$$failed clock-pin-timing"; \
 	$(MAKE) --no-print-directory check-hold-margin $(ECO_CHECK_VARS) || failed="$$failed check-hold-margin"; \
+	$(MAKE) --no-print-directory check-setup-margin $(ECO_CHECK_VARS) || failed="$$failed check-setup-margin"; \
 	$(MAKE) --no-print-directory eco-changes-faulty || failed="$$failed eco-changes-faulty"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
 

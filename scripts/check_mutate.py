@@ -211,14 +211,39 @@ def hold(run, folder):
             write(target, "\n".join(lines))
 
 
+# A sign-off run's SS slacks, with the setup slack in func of the first end
+# point that the macros' read data reaches moved to 30 ps, short of the margin
+def setup(run, ends, folder):
+    listed = [line.strip() for line in read(ends).split("\n") if line.strip()]
+    if not listed:
+        raise MutateError(f"no end point in {ends}")
+    for mode in ("func", "shift"):
+        source = os.path.join(run, "timing", mode, "SS", "sta.tsv")
+        lines = read(source).split("\n")
+        if mode == "func":
+            for index, line in enumerate(lines):
+                words = line.split("\t")
+                if words[:2] == ["slack", "max"] and len(words) > 6 and words[5] == listed[0]:
+                    words[4] = "0.030000"
+                    lines[index] = "\t".join(words)
+                    print(f"setup slack of {words[5]} at SS set to 30 ps")
+                    break
+            else:
+                raise MutateError(f"no setup slack of {listed[0]} in {source}")
+        target = os.path.join(folder, "timing", mode, "SS", "sta.tsv")
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        write(target, "\n".join(lines))
+
+
 def main(arguments):
     faults = {"slvt": (slvt, 2), "depth": (depth, 2), "scan": (scan, 3), "reset": (reset, 2),
               "lef_pin": (lef_pin, 3), "liberty_arc": (liberty_arc, 3), "liberty_drop": (liberty_drop, 3),
-              "liberty_table": (liberty_table, 2), "hold": (hold, 2)}
+              "liberty_table": (liberty_table, 2), "hold": (hold, 2),
+              "setup": (setup, 3)}
     if not arguments or arguments[0] not in faults or len(arguments) - 1 != faults[arguments[0]][1]:
         raise MutateError("usage: check_mutate.py slvt|depth NETLIST OUTPUT, scan NETLIST RECORD OUTPUT, "
                           "reset FILE_LIST FOLDER, lef_pin LEF PIN OUTPUT, liberty_arc|liberty_drop LIBERTY PIN "
-                          "OUTPUT, liberty_table LIBERTY OUTPUT, hold RUN FOLDER")
+                          "OUTPUT, liberty_table LIBERTY OUTPUT, hold RUN FOLDER, setup RUN ENDS FOLDER")
     function, _ = faults[arguments[0]]
     function(*arguments[1:])
     return 0

@@ -34,7 +34,7 @@ check_run = python3 scripts/check_run.py --log $(CHECK_LOGS)/$(1).log --seconds 
 CHECK_TARGETS := check-slvt check-read-depth check-overflow check-read-bus check-reset-x check-scan-shift
 
 .PHONY: checks $(CHECK_TARGETS) check-reset-x-rtl check-reset-x-netlist checks-faulty check-abstract \
-        check-pin-access check-hold-margin
+        check-pin-access check-hold-margin check-setup-margin
 
 #==============================================================================
 # All checks
@@ -124,19 +124,31 @@ check-pin-access: | $(CHECK_LOGS)
 	    'CHECK_LEF=$(PIN_ACCESS_LEF) CHECK_OUT=$(PIN_ACCESS_WORK) $(PNR) scripts/check_pin_access.tcl'
 
 #==============================================================================
-# Hold margin beyond the constraints
+# Margins beyond the constraints
 #==============================================================================
 
-# TT and SS need more hold margin than the constraints hold (specification,
-# section 5.1.2): CORNER:REST:MACRO in ps, read from a sign-off run's own
-# hold slack of every end point
-HOLD_MARGIN_RUN ?= $(SIGNOFF_RUN)
-HOLD_MARGINS    ?= TT:2:2 SS:5:25
+# TT and SS need more hold margin than the constraints hold, and paths into
+# and out of the macros more setup slack at SS (specification, sections 5.1.2
+# and 5.1.6): CORNER:CLASS:PS, read from a sign-off run's own slack of every
+# end point
+MARGIN_RUN     ?= $(SIGNOFF_RUN)
+HOLD_MARGINS   ?= TT:macro_input:2 TT:rest:2 SS:macro_input:25 SS:rest:5
+SETUP_MARGINS  ?= SS:macro_input:25 SS:macro_output:57 SS:rest:0
 
 check-hold-margin: | $(CHECK_LOGS)
 	@$(call check_run,hold_margin_shortfalls,0,300) \
-	    'python3 -B scripts/check_hold_margin.py --run $(HOLD_MARGIN_RUN) \
+	    'python3 -B scripts/check_margin.py --run $(MARGIN_RUN) --side hold \
 	    $(foreach margin,$(HOLD_MARGINS),--margin $(subst :, ,$(margin)))'
+
+# The ends that the macros' read data reaches come from the layout's netlist.
+MARGIN_DEF     ?= $(BUILD)/final/$(DESIGN).def
+
+check-setup-margin: | $(CHECK_LOGS)
+	@$(call check_run,setup_margin_shortfalls,0,600) \
+	    'MACRO_ENDS_DEF=$(MARGIN_DEF) MACRO_ENDS_OUT=$(CHECK_LOGS)/macro_ends.txt \
+	    $(OPENROAD) scripts/macro_ends.tcl && \
+	    python3 -B scripts/check_margin.py --run $(MARGIN_RUN) --side setup --macro-ends $(CHECK_LOGS)/macro_ends.txt \
+	    $(foreach margin,$(SETUP_MARGINS),--margin $(subst :, ,$(margin)))'
 
 #==============================================================================
 # Simulations
@@ -243,8 +255,12 @@ checks-faulty: $(filter $(LAYOUT_NETLIST),$(CHECK_NETLIST) $(SCAN_NETLIST))
 	$(call expect_failure,clock_pin_failing_endpoints,clock-pin-timing CLOCK_PIN_CORNERS=fast CLOCK_PIN_CASES=high-low \
 	    CLOCK_PIN_RANGE_fast=4.4:400 CLOCK_PIN_SPEF=$(BUILD)/final/$(DESIGN).spef CLOCK_PIN_WORK=$(CHECK_FAULTY)/clock_pins)
 
-	python3 scripts/check_mutate.py hold $(HOLD_MARGIN_RUN) $(CHECK_FAULTY)/hold_run
-	$(call expect_failure,hold_margin_shortfalls,check-hold-margin HOLD_MARGIN_RUN=$(CHECK_FAULTY)/hold_run)
+	python3 scripts/check_mutate.py hold $(MARGIN_RUN) $(CHECK_FAULTY)/hold_run
+	$(call expect_failure,hold_margin_shortfalls,check-hold-margin MARGIN_RUN=$(CHECK_FAULTY)/hold_run)
+
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory check-setup-margin CHECK_LOGS=$(CHECK_FAULTY)/logs > /dev/null
+	python3 scripts/check_mutate.py setup $(MARGIN_RUN) $(CHECK_FAULTY)/logs/macro_ends.txt $(CHECK_FAULTY)/setup_run
+	$(call expect_failure,setup_margin_shortfalls,check-setup-margin MARGIN_RUN=$(CHECK_FAULTY)/setup_run)
 
 	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory power-components-faulty
 
