@@ -455,44 +455,93 @@ module rfu_addr_gen (
         end
     end
 
-    // position datapath
-    always @(posedge clk) begin
-        case (pos_step)
-            P_TRIPLE: begin
-                acc_x        <= 37'd0;
-                acc_y        <= 37'd0;
-                round_high_x <= {{3{ctx_ref_win_left[15]}}, ctx_ref_win_left, 7'd4};
-                round_high_y <= {{3{ctx_ref_win_top[15]}}, ctx_ref_win_top, 7'd4};
-            end
-            P_MUL: begin
-                acc_x        <= sum_x;
-                acc_y        <= sum_y;
-                round_high_x <= round_high_x + {10'd0, block_add_x};
-                round_high_y <= round_high_y + {10'd0, block_add_y};
-            end
-            P_ROUND: begin
-                acc_x <= sum_x;
-                acc_y <= sum_y;
-            end
-            P_END: begin
-                end_x <= acc_x[36:18] + {14'd0, step7_x[14:10]} + {18'd0, carry_x};
-                end_y <= acc_y[36:18] + {14'd0, step7_y[14:10]} + {18'd0, carry_y};
-                low_x <= {acc_x[36], acc_x[36:18]} - 20'd3;
-                low_y <= {acc_y[36], acc_y[36:18]} - 20'd3;
-            end
-            P_EDGE: begin
-                high_x  <= {end_x[18], end_x} + 20'd4;
-                high_y  <= {end_y[18], end_y} + 20'd4;
-                tile_x0 <= col_low;
-                tile_y0 <= row_low;
-                acc_y   <= 37'd0;
-            end
-            P_IMUL, P_INDEX: begin
-                acc_y <= sum_y;
-            end
-            default: begin
-            end
-        endcase
+    // Position datapath, one gate for each set of steps that loads a group.
+    // These registers have no reset value, so their gates have no reset term.
+    wire step_triple = (pos_step == P_TRIPLE);
+    wire step_mul    = (pos_step == P_MUL);
+    wire step_end    = (pos_step == P_END);
+    wire step_edge   = (pos_step == P_EDGE);
+    wire step_imul   = (pos_step == P_IMUL);
+
+    wire clk_acc_x;
+    wire clk_acc_y;
+    wire clk_round;
+    wire clk_pos_end;
+    wire clk_pos_edge;
+
+    rfu_clk_gate u_gate_acc_x (
+        .clk       (clk),
+        .enable    (step_triple | step_mul | step_round),
+        .scan_en   (scan_en),
+        .gated_clk (clk_acc_x)
+    );
+
+    rfu_clk_gate u_gate_acc_y (
+        .clk       (clk),
+        .enable    (step_triple | step_mul | step_round | step_edge | step_imul | step_index),
+        .scan_en   (scan_en),
+        .gated_clk (clk_acc_y)
+    );
+
+    rfu_clk_gate u_gate_round (
+        .clk       (clk),
+        .enable    (step_triple | step_mul),
+        .scan_en   (scan_en),
+        .gated_clk (clk_round)
+    );
+
+    rfu_clk_gate u_gate_pos_end (
+        .clk       (clk),
+        .enable    (step_end),
+        .scan_en   (scan_en),
+        .gated_clk (clk_pos_end)
+    );
+
+    rfu_clk_gate u_gate_pos_edge (
+        .clk       (clk),
+        .enable    (step_edge),
+        .scan_en   (scan_en),
+        .gated_clk (clk_pos_edge)
+    );
+
+    always @(posedge clk_acc_x) begin
+        if (step_triple) begin
+            acc_x <= 37'd0;
+        end else begin
+            acc_x <= sum_x;
+        end
+    end
+
+    always @(posedge clk_acc_y) begin
+        if (step_triple | step_edge) begin
+            acc_y <= 37'd0;
+        end else begin
+            acc_y <= sum_y;
+        end
+    end
+
+    always @(posedge clk_round) begin
+        if (step_triple) begin
+            round_high_x <= {{3{ctx_ref_win_left[15]}}, ctx_ref_win_left, 7'd4};
+            round_high_y <= {{3{ctx_ref_win_top[15]}}, ctx_ref_win_top, 7'd4};
+        end else begin
+            round_high_x <= round_high_x + {10'd0, block_add_x};
+            round_high_y <= round_high_y + {10'd0, block_add_y};
+        end
+    end
+
+    always @(posedge clk_pos_end) begin
+        end_x <= acc_x[36:18] + {14'd0, step7_x[14:10]} + {18'd0, carry_x};
+        end_y <= acc_y[36:18] + {14'd0, step7_y[14:10]} + {18'd0, carry_y};
+        low_x <= {acc_x[36], acc_x[36:18]} - 20'd3;
+        low_y <= {acc_y[36], acc_y[36:18]} - 20'd3;
+    end
+
+    always @(posedge clk_pos_edge) begin
+        high_x  <= {end_x[18], end_x} + 20'd4;
+        high_y  <= {end_y[18], end_y} + 20'd4;
+        tile_x0 <= col_low;
+        tile_y0 <= row_low;
     end
 
     assign job_rec_we  = step_round;
@@ -589,7 +638,18 @@ module rfu_addr_gen (
         end
     end
 
-    always @(posedge clk) begin
+    // While a header read is issued its entry is still placed, so the placed
+    // state alone covers both the start and every issue.
+    wire clk_hdr_req;
+
+    rfu_clk_gate u_gate_hdr_req (
+        .clk       (clk),
+        .enable    (hdr_state == ST_PLACED),
+        .scan_en   (scan_en),
+        .gated_clk (clk_hdr_req)
+    );
+
+    always @(posedge clk_hdr_req) begin
         if (hdr_start) begin
             hdr_left <= hdr_nym1_in;
             hdr_addr <= hdr_addr_in;
@@ -644,7 +704,25 @@ module rfu_addr_gen (
     assign store_row_we = hdr_valid & (~hw_two | hw_second);
     assign store_row_in = merged_tiles;
 
-    always @(posedge clk) begin
+    // Every header beat either stages its tiles or writes a row
+    wire clk_hw_data;
+    wire clk_hw_row;
+
+    rfu_clk_gate u_gate_hw_data (
+        .clk       (clk),
+        .enable    (hdr_valid),
+        .scan_en   (scan_en),
+        .gated_clk (clk_hw_data)
+    );
+
+    rfu_clk_gate u_gate_hw_row (
+        .clk       (clk),
+        .enable    (hdr_valid | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (clk_hw_row)
+    );
+
+    always @(posedge clk_hw_data) begin
         if (hw_stage_we) begin
             hw_stage <= beat_tiles;
         end
@@ -653,7 +731,7 @@ module rfu_addr_gen (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_hw_row) begin
         if (!rst_n) begin
             hw_ptr    <= 3'd0;
             hw_row    <= 3'd0;
@@ -739,28 +817,78 @@ module rfu_addr_gen (
         end
     end
 
-    always @(posedge clk) begin
+    // gen_start and gen_advance pass through the store and slot arithmetic
+    // and the read port's ready, too deep for a gate enable, so these gates
+    // open on registered supersets and the registers keep their conditions.
+    wire gen_may_start   = ~gen_busy & (gen_state == ST_HEADERS);
+    wire gen_may_advance = gen_busy & (~item_valid | ~hdr_busy);
+
+    wire clk_gen_walk;
+    wire clk_gen_row;
+    wire clk_gen_start;
+    wire clk_item;
+
+    rfu_clk_gate u_gate_gen_walk (
+        .clk       (clk),
+        .enable    (gen_may_start | gen_may_advance),
+        .scan_en   (scan_en),
+        .gated_clk (clk_gen_walk)
+    );
+
+    rfu_clk_gate u_gate_gen_row (
+        .clk       (clk),
+        .enable    (gen_may_start | (gen_may_advance & gen_row_end)),
+        .scan_en   (scan_en),
+        .gated_clk (clk_gen_row)
+    );
+
+    rfu_clk_gate u_gate_gen_start (
+        .clk       (clk),
+        .enable    (gen_may_start),
+        .scan_en   (scan_en),
+        .gated_clk (clk_gen_start)
+    );
+
+    rfu_clk_gate u_gate_item (
+        .clk       (clk),
+        .enable    (gen_may_advance),
+        .scan_en   (scan_en),
+        .gated_clk (clk_item)
+    );
+
+    always @(posedge clk_gen_walk) begin
         if (gen_start) begin
-            gen_row      <= 3'd0;
-            gen_col      <= 2'd0;
-            gen_nxm1     <= gen_nxm1_in;
-            gen_nym1     <= gen_nym1_in;
-            gen_addr     <= gen_addr_in;
-            gen_row_addr <= gen_addr_in;
-            gen_step     <= {1'b0, gen_span_in, 1'b0} + {2'b00, gen_span_in};
-            gen_slot     <= slot_pick;
-            gen_first    <= 1'b1;
+            gen_row   <= 3'd0;
+            gen_col   <= 2'd0;
+            gen_addr  <= gen_addr_in;
+            gen_first <= 1'b1;
         end else if (gen_advance) begin
             gen_first <= 1'b0;
             if (gen_row_end) begin
-                gen_col      <= 2'd0;
-                gen_row      <= gen_row + 3'd1;
-                gen_row_addr <= gen_next_row;
-                gen_addr     <= gen_next_row;
+                gen_col  <= 2'd0;
+                gen_row  <= gen_row + 3'd1;
+                gen_addr <= gen_next_row;
             end else begin
                 gen_col  <= gen_col + 2'd1;
                 gen_addr <= gen_addr + 28'd3;
             end
+        end
+    end
+
+    always @(posedge clk_gen_row) begin
+        if (gen_start) begin
+            gen_row_addr <= gen_addr_in;
+        end else if (gen_advance & gen_row_end) begin
+            gen_row_addr <= gen_next_row;
+        end
+    end
+
+    always @(posedge clk_gen_start) begin
+        if (gen_start) begin
+            gen_nxm1 <= gen_nxm1_in;
+            gen_nym1 <= gen_nym1_in;
+            gen_step <= {1'b0, gen_span_in, 1'b0} + {2'b00, gen_span_in};
+            gen_slot <= slot_pick;
         end
     end
 
@@ -774,7 +902,7 @@ module rfu_addr_gen (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_item) begin
         if (gen_advance) begin
             item_fill     <= ~gen_header[2] | (gen_header[1:0] == 2'd0);
             item_resp_err <= ~gen_header[2] & gen_header[0];
