@@ -437,6 +437,7 @@ power-sources-update: $(BUILD)/final/done
 include scripts/checks.mk
 include scripts/latency.mk
 include scripts/power.mk
+include scripts/mutants.mk
 
 clean-flow:
 	rm -rf $(BUILD)
