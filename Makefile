@@ -70,7 +70,7 @@ synth: $(BUILD)/synth/done
 # Layout stages
 #==============================================================================
 
-STAGES := floorplan scan pdn place stitch detail cts groute route eco final
+STAGES := floorplan scan pdn place stitch detail cts groute route eco recover final
 
 floorplan_script := flow/floorplan.tcl
 floorplan_from   := synth
@@ -96,8 +96,13 @@ eco_script       := flow/eco.tcl
 eco_from         := route
 eco_settings     := ECO_ROUND=$(ECO_ROUND) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 eco_extra         = flow/extract.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+recover_script   := flow/recover.tcl
+recover_from     := eco
+recover_threads  := 8
+recover_settings := ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+recover_extra     = flow/extract.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 final_script     := flow/final.tcl
-final_from       := eco
+final_from       := recover
 final_extra      := flow/merge_gds.py
 
 # Routed stages are extracted again by the open extractor, whose parasitics
@@ -110,6 +115,7 @@ endef
 route_extra       = flow/extract.tcl
 route_after       = $(extract_after)
 eco_after         = $(extract_after)
+recover_after     = $(extract_after)
 
 # The ECO round reads sign-off's parasitics from ECO_SPEF_DIR where given,
 # and ECO_ROUND=1 asks for a round where nothing fails.

@@ -16,7 +16,12 @@ unset_case_analysis [get_ports scan_en]
 # margin with far fewer cells than the same ps of uncertainty.
 set in_repair [expr {[info exists ::hold_in_repair] ? $::hold_in_repair : 0}]
 set_clock_uncertainty -hold [expr {15 - $in_repair}] [all_clocks]
-set_clock_uncertainty -hold [expr {35 - $in_repair}] -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_clock_uncertainty -hold [expr {35 - $in_repair}] -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+
+# Crossings are repaired for the worse end of the clock pin transition
+# range, which moves the two clocks apart by up to crossing_pin_range ps
+# (flow settings).
+set pin_range [expr {[info exists ::crossing_pin_range] ? $::crossing_pin_range : 0}]
+set_clock_uncertainty -hold [expr {35 + $pin_range - $in_repair}] -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold [expr {35 + $pin_range - $in_repair}] -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 set_clock_uncertainty -setup 28 [get_pins {*u_macro/rclk *u_macro/wclk}]
 set_clock_uncertainty -hold [expr {20 - $in_repair}] [get_pins {*u_macro/rclk *u_macro/wclk}]

@@ -60,6 +60,18 @@ proc read_constraints {} {
     set_dont_use $::dont_use_common
 }
 
+# Hold repair within each clock. The crossings between clk_core and clk_cfg
+# wait for the eco stage (flow settings, crossing_pin_range).
+proc repair_hold_within_clocks {margin options} {
+    set core [get_clocks clk_core]
+    set cfg  [get_clocks clk_cfg]
+    set_false_path -hold -from $core -to $cfg
+    set_false_path -hold -from $cfg -to $core
+    repair_timing -hold -hold_margin $margin {*}$options
+    unset_path_exceptions -hold -from $core -to $cfg
+    unset_path_exceptions -hold -from $cfg -to $core
+}
+
 # Every endpoint constrained, every register clocked, every port timed. Until
 # the chains are stitched, the open scan inputs (SI) are let pass.
 proc check_constraints {{open_pins {}}} {
@@ -129,9 +141,24 @@ proc open_stage {} {
     }
 }
 
+# Via resistances of the kit, from its RC script, in ohms
+proc set_via_resistances {} {
+    set channel [open $::rc_script]
+    set vias 0
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms]} {
+            [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohms * 1000.0}]
+            incr vias
+        }
+    }
+    close $channel
+    if {!$vias} { error "no via resistance in $::rc_script" }
+}
+
 # Parasitics of the routed wires from the kit's rules, which hold one set
-# for every corner
+# for every corner, with the kit's via resistances as the sign-off takes them
 proc extract_routed {} {
+    set_via_resistances
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $::stage_out/$::design.spef
@@ -305,6 +332,80 @@ proc report_stage {stage} {
     close $channel
     puts [read [set channel [open $reports/summary.rpt]]]
     close $channel
+}
+
+#==============================================================================
+# Changes on a routed database
+#==============================================================================
+
+# Only new and resized cells move: the rest are locked around legalization.
+# Every net whose pins changed, or that reaches a cell that changed or moved,
+# loses its wires and is routed again, after the fillers are back in.
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+            [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+    return $pins
+}
+
+# Legal places for new and resized cells, with every other cell locked, then
+# new wires for every net whose pins changed or that reaches a cell that
+# changed or moved. Opens with global_route -start_incremental done and the
+# fillers removed.
+proc route_changes {states pins report} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states $name] &&
+            [lindex [dict get $states $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $states $name] && [dict get $states $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+        }
+    }
+    dict for {name now} [net_pins $block] {
+        if {![dict exists $pins $name] || [dict get $pins $name] ne $now} {
+            dict set changed $name [$block findNet $name]
+        }
+    }
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "[dict size $changed] nets to route again"
+    global_route -end_incremental
+
+    filler_placement $::filler_cells
+    connect_supplies
+
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $report -verbose 1
+    return [dict size $changed]
 }
 
 #==============================================================================

@@ -19,10 +19,16 @@ estimate_parasitics -placement
 # Clock trees
 #==============================================================================
 
-# The macros' rclk and wclk stay on their gates while the trees are built.
-# The builder then balances those gates with the register gates, and the
-# macro pins land within a few ps of the flops' mean. Taking the pins off
-# the gates during the build put them about 110 ps late instead.
+# The tree is built with the macros' clock gates among its sinks. Built
+# without them, the clk_core tree of layout I took 1,106 buffers in ten
+# levels against 766 in eight, 25 ps later, for the same registers. The
+# gates leave the tree below, once it is built.
+set block [ord::get_db_block]
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {[string match $macro_gate_pattern [$inst getName]]} { lappend macro_gates $inst }
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster -max_skew $clock_max_skew
 
@@ -33,37 +39,188 @@ estimate_parasitics -placement
 # Macro clock gates
 #==============================================================================
 
-# Each macro clock gate moves up the tree by macro_clock_lift buffers, onto
-# the net that feeds its leaf buffer, so that the macros clock ahead of the
-# registers that write them. Their input pins then need fewer hold cells,
-# and their read data leaves earlier. A leaf buffer left without loads goes.
-set gates {}
-foreach inst [$block getInsts] {
-    if {[string match $macro_gate_pattern [$inst getName]]} { lappend gates $inst }
+# Each macro port's clock splits off the tree where the branches to the
+# registers that drive its input pins and its gate's enable meet, above
+# every register clock gate, so that both share the path above that net.
+# A buffer chain from that net sets the macro's arrival: it grows while the
+# macro input pins keep the hold slack that they need at FF and the read
+# data keeps its setup margin at SS. Where a single buffer still clocks the
+# macro too late for the hold of its input pins, it moves up the tree a net
+# at a time.
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return "NULL"
 }
-set lifted 0
-set removed 0
-foreach inst $gates {
-    set clock_pin [$inst findITerm CLK]
-    for {set level 0} {$level < $macro_clock_lift} {incr level} {
-        set leaf [$clock_pin getNet]
-        set driver "NULL"
-        foreach iterm [$leaf getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-        $clock_pin disconnect
-        $clock_pin connect [[$driver findITerm A] getNet]
-        incr lifted
-        if {[llength [$leaf getITerms]] == 1} {
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $leaf
-            incr removed
+
+# Nets from a register's clock pin up to the port, with the nets below a
+# register clock gate left out
+proc free_nets {net} {
+    set nets {}
+    set gated 0
+    while {$net ne "NULL"} {
+        if {!$gated} { lappend nets $net }
+        set driver [tree_driver $net]
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set nets {}
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            error "clock net [$net getName] is driven by [$driver getName]"
         }
     }
+    return $nets
 }
-puts "macro clock gates: $lifted moves up the tree, $removed leaf buffers removed"
-dict set stage_figures macro_gate_lifts $lifted
+
+proc odb_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc macro_of {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getInst] }
+    }
+    error "macro clock gate [$gate getName] drives nothing"
+}
+
+set chains {}
+foreach gate $macro_gates {
+    set macro [macro_of $gate]
+    set side [expr {[string match *read_gate* [$gate getName]] ? "r" : "w"}]
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+        set name [get_property $pin lib_pin_name]
+        if {[string match ${side}*_in* $name]} { lappend inputs $pin }
+        if {$side eq "r" && [string match rdata_out* $name]} { lappend outputs $pin }
+    }
+    set enable [get_pins [$gate getName]/ENA]
+    set writers {}
+    foreach start [get_fanin -to [concat $inputs $enable] -startpoints_only -flat] {
+        if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} continue
+        set inst [$block findInst [odb_name [get_full_name $cell]]]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} { lappend writers $net }
+    }
+    if {![llength $writers]} { error "no register drives the pins of [$macro getName]" }
+    set shared ""
+    foreach net [lsort -unique $writers] {
+        set nets [free_nets $net]
+        set shared [expr {$shared eq "" ? $nets : [lmap net $shared { expr {$net in $nets ? $net : [continue]} }]}]
+    }
+    if {![llength $shared]} { error "the writers of [$macro getName] share no net of the tree" }
+    set split [lindex $shared 0]
+
+    # The gate leaves its leaf net, and a leaf buffer left without loads
+    # goes. The chain's first buffer stands beside the driver of the split
+    # net, so that the net takes one input pin and no long wire, and the
+    # chain runs from there to the gate.
+    set leaf [[$gate findITerm CLK] getNet]
+    [$gate findITerm CLK] disconnect
+    if {[llength [$leaf getITerms]] == 1} {
+        set driver [tree_driver $leaf]
+        if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $leaf
+        }
+    }
+    set net $split
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "[$gate getName]_clock0"]
+    $buffer setLocation {*}[[tree_driver $split] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "[$gate getName]_clock0"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$gate findITerm CLK] connect $net
+    set ends [expr {[llength $outputs] ? [get_fanout -from $outputs -endpoints_only -flat] : {}}]
+    dict set chains $gate [list [$split getName] 1 $inputs $enable $ends]
+}
+estimate_parasitics -placement
+
+# Worst slack of the pins in the timer's unit (ps, the libraries' unit)
+proc worst {pins property} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Slack of the gate's pins: hold at the inputs, setup at the inputs and the
+# gate's enable, and setup at the ends of the read data
+proc gate_slacks {gate} {
+    lassign [dict get $::chains $gate] split length inputs enable ends
+    list [worst $inputs slack_min] [worst [concat $inputs $enable] slack_max] \
+        [expr {[llength $ends] ? [worst $ends slack_max] : 1e9}]
+}
+
+set channel [open $stage_out/reports/macro_clocks.rpt w]
+puts $channel [format "%-56s %-30s %6s %9s %9s %9s" gate split chain hold_ps setup_in setup_out]
+set growing [dict keys $chains]
+for {set step 0} {$step < $macro_clock_chain_limit && [llength $growing]} {incr step} {
+    set next {}
+    foreach gate $growing {
+        lassign [gate_slacks $gate] hold setup_in setup_out
+        lassign [dict get $chains $gate] split length
+        set first [$block findInst "[$gate getName]_clock0"]
+
+        # A single buffer that still clocks the macro too late for hold
+        # moves up one net, while the input pins keep their setup aim.
+        set parent [tree_driver [$block findNet $split]]
+        set above "NULL"
+        if {$parent ne "NULL" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+            set above [[$parent findITerm A] getNet]
+            if {[tree_driver $above] eq "NULL"} { set above "NULL" }
+        }
+        if {$length == 1 && $hold < $macro_hold_aim && $above ne "NULL" &&
+            $setup_in - $macro_clock_step_slow >= $macro_input_aim} {
+            [$first findITerm A] disconnect
+            [$first findITerm A] connect $above
+            $first setLocation {*}[[tree_driver $above] getLocation]
+            dict set chains $gate [lreplace [dict get $chains $gate] 0 0 [$above getName]]
+            lappend next $gate
+            continue
+        }
+
+        set room [expr {$hold - $macro_hold_aim >= $macro_clock_step_fast &&
+                        $setup_out - $macro_output_aim >= $macro_clock_step_slow}]
+        if {!$room && $setup_in >= $macro_input_aim} continue
+        set last [$block findInst "[$gate getName]_clock[expr {$length - 1}]"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "[$gate getName]_clock$length"]
+        lassign [$last getLocation] x0 y0
+        lassign [$gate getLocation] x1 y1
+        $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        $buffer setPlacementStatus PLACED
+        set net [[$last findITerm Y] getNet]
+        [$gate findITerm CLK] disconnect
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "[$gate getName]_clock$length"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        [$gate findITerm CLK] connect $net
+        dict set chains $gate [lreplace [dict get $chains $gate] 1 1 [expr {$length + 1}]]
+        lappend next $gate
+    }
+    set growing $next
+    estimate_parasitics -placement
+}
+set added 0
+dict for {gate chain} $chains {
+    lassign $chain split length
+    incr added $length
+    puts $channel [format "%-56s %-30s %6d %9.1f %9.1f %9.1f" [$gate getName] $split $length {*}[gate_slacks $gate]]
+}
+close $channel
+puts "macro clock gates: [dict size $chains] split off the tree, $added chain buffers"
+dict set stage_figures macro_clock_buffers $added
+detailed_placement
 estimate_parasitics -placement
 
 #==============================================================================
@@ -239,7 +396,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold_within_clocks $hold_margin $hold_repair_options
 
 detailed_placement
 check_placement -verbose -report_file_name $stage_out/reports/placement.rpt

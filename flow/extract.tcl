@@ -7,25 +7,13 @@
 # here, from its DEF, as the sign-off extracts, and the later stages time
 # these parasitics.
 
-source flow/settings.tcl
-
-set stage_out $::env(STAGE_OUT)
+source flow/common.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $stage_out/$design.def
 
-# Via resistances of the kit, from its RC script, in ohms
-set channel [open $rc_script]
-set vias 0
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms]} {
-        [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohms * 1000.0}]
-        incr vias
-    }
-}
-close $channel
-if {!$vias} { error "no via resistance in $rc_script" }
+set_via_resistances
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules

@@ -194,6 +194,30 @@ set hold_margin        6
 set eco_hold_margin    -0.01
 set hold_repair_options {}
 
+# Power recovery on the routed database. It stops at recover_setup_floor ps
+# of setup slack at SS, with the macros' setup margins of the specification,
+# section 5.1.6, held as constraints: macro_input_margin ps of uncertainty at
+# their clock pins and a late derate that gives their clock-to-output the
+# slow corner's 296 ps, (218 x 1.10 + 57) / 218. An SLVT cell is tried at LVT
+# only where recover_vt_guard ps of slack remain over the floor. Sizing stops
+# recover_size_guard ps above the floor, for its estimated wires.
+set macro_input_margin  25
+set macro_late_derate   1.362
+set recover_paths_pct   100
+set recover_setup_floor 5
+set recover_vt_guard    5
+set recover_vt_batch    256
+set recover_vt_smallest 8
+set recover_size_guard  10
+
+# The clock pin transition range moves clk_core and clk_cfg apart by up to
+# 2.0 ps at FF (specification, section 5.1.1), which the crossings' hold
+# must cover. Their hold is repaired only from the eco stage on, once
+# clk_cfg's root delays are set on extracted wires: the tree stage set them
+# on estimated wires up to 30 ps off, and padded 160 crossings of layout H
+# that the extracted wires did not need.
+set crossing_pin_range 2.0
+
 #==============================================================================
 # Clock tree
 #==============================================================================
@@ -204,10 +228,20 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster     24
 set clock_max_skew    20
 
-# The macros' clock gates, and the buffers that each moves up its clock tree
-# once the tree is built (flow notes, section 9)
-set macro_gate_pattern {*u_sram_*.u_*_gate.u_icg}
-set macro_clock_lift   2
+# The macros' clock gates, which split off the tree where their writers'
+# branches meet, behind a chain of buffers. The chain grows while the macro
+# input pins keep macro_hold_aim ps of hold slack at FF and the read data
+# macro_output_aim ps of setup slack at SS, and while the input pins lack
+# macro_input_aim ps of setup slack. The setup aims are the margins of the
+# specification, section 5.1.6, with 10 ps for the placement's estimate.
+set macro_gate_pattern      {*u_sram_*.u_*_gate.u_icg}
+set macro_clock_buffer      BUFx2_ASAP7_75t_L
+set macro_clock_chain_limit 16
+set macro_clock_step_fast   8
+set macro_clock_step_slow   14
+set macro_hold_aim          6
+set macro_input_aim         35
+set macro_output_aim        67
 
 # Widest net of the scan_en tree
 set scan_enable_fanout 64

@@ -12,7 +12,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 STAGES = ["synth", "floorplan", "scan", "pdn", "place", "stitch", "detail",
-          "cts", "groute", "route", "eco", "final"]
+          "cts", "groute", "route", "eco", "recover", "final"]
 AFTER_PLACEMENT = STAGES[STAGES.index("detail") + 1:]
 BEFORE_PLACEMENT = STAGES[1:STAGES.index("detail") + 1]
 

@@ -1,0 +1,206 @@
+#==============================================================================
+# recover.tcl : power recovery on the routed database
+#==============================================================================
+
+source flow/common.tcl
+
+# Behind the tree the clocks are propagated, and the port delays count from
+# their mean arrival.
+set clock_tree_built 1
+open_stage
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# The stage opens on the eco stage's extraction, made as the sign-off
+# extracts. Sign-off's own parasitics replace it where a sign-off run has
+# left them (ECO_SPEF_DIR).
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach scene {slow fast} {
+        read_spef -corner $scene $::env(ECO_SPEF_DIR)/[dict get $eco_spef_files $scene]
+    }
+}
+
+#==============================================================================
+# Macro setup margins
+#==============================================================================
+
+# The macros' typical-only view times setup and clock-to-output at SS as at
+# typical. While this stage recovers, their input pins carry the setup
+# margin as uncertainty and their clock-to-output the slow corner's delay,
+# so that every stop below holds the margins of the specification, section
+# 5.1.6.
+set macro_clock_pins [get_pins {*u_macro/rclk *u_macro/wclk}]
+set_clock_uncertainty -setup [expr {28 + $macro_input_margin}] $macro_clock_pins
+set_timing_derate -late -cell_delay $macro_late_derate [get_lib_cells */$macro_master]
+
+proc figures {} {
+    list [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+
+# Cells by threshold voltage, with their leakage at the slow corner in uW
+proc vt_census {} {
+    set census {}
+    foreach vt {L R SL} { dict set census $vt [list 0 0.0] }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} continue
+        if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} continue
+        set cell [get_cells [$inst getName]]
+        set leakage [expr {[lindex [sta::instance_power $cell [sta::cmd_scene]] 2] * 1e6}]
+        lassign [dict get $census $vt] count sum
+        dict set census $vt [list [expr {$count + 1}] [expr {$sum + $leakage}]]
+    }
+    return $census
+}
+
+set channel [open $stage_out/reports/recover.rpt w]
+proc report_line {label} {
+    global channel
+    set census [vt_census]
+    set total 0
+    dict for {vt entry} $census { incr total [lindex $entry 0] }
+    set line [format "%-10s %9.1f %9.1f" $label {*}[lrange [figures] 0 1]]
+    foreach vt {L R SL} {
+        lassign [dict get $census $vt] count leakage
+        append line [format " %7d %9.2f" $count $leakage]
+    }
+    append line [format " %6.2f" [expr {100.0 * [lindex [dict get $census SL] 0] / $total}]]
+    puts $channel $line
+    puts $line
+}
+puts $channel [format "%-10s %9s %9s %7s %9s %7s %9s %7s %9s %6s" step setup_ps hold_ps \
+    lvt lvt_uw rvt rvt_uw slvt slvt_uw slvt_%]
+report_line before
+lassign [figures] setup_before hold_before
+
+# A stop is the floor, or the stage's opening figure where that is lower
+set setup_stop [expr {min($recover_setup_floor, $setup_before)}]
+set hold_stop  [expr {min($eco_hold_margin, $hold_before)}]
+
+#==============================================================================
+# Threshold voltage
+#==============================================================================
+
+# SLVT cells go back to their LVT twins, which have the same footprint and
+# pins, so no wire changes, and are timed on the extracted wires before
+# anything moves. Cells are taken in batches by the worst slack
+# through them, largest first. A batch that takes setup below the floor goes
+# back and is tried again in halves, down to recover_vt_smallest cells.
+proc worst_through {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc swap_all {insts suffix} {
+    foreach inst $insts {
+        set name [[$inst getMaster] getName]
+        regsub {_ASAP7_75t_(L|SL)$} $name "_ASAP7_75t_$suffix" twin
+        replace_cell [get_cells [$inst getName]] [get_lib_cells */$twin]
+    }
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $name]} continue
+    regsub {_SL$} $name _L twin
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+    set slack [worst_through $inst]
+    if {$slack >= $setup_stop + $recover_vt_guard} { lappend candidates [list $slack $inst] }
+}
+set ranked [lmap entry [lsort -real -decreasing -index 0 $candidates] { lindex $entry 1 }]
+set queue {}
+for {set first 0} {$first < [llength $ranked]} {incr first $recover_vt_batch} {
+    lappend queue [lrange $ranked $first [expr {$first + $recover_vt_batch - 1}]]
+}
+set swapped 0
+set returned 0
+set setup_now [worst_slack -max]
+while {[llength $queue]} {
+    set queue [lassign $queue batch]
+    swap_all $batch L
+    if {[worst_slack -max] >= min($setup_stop, $setup_now)} {
+        incr swapped [llength $batch]
+        set setup_now [worst_slack -max]
+        continue
+    }
+    swap_all $batch SL
+    if {[llength $batch] < 2 * $recover_vt_smallest} {
+        incr returned [llength $batch]
+        continue
+    }
+    set half [expr {[llength $batch] / 2}]
+    set queue [concat [list [lrange $batch 0 [expr {$half - 1}]] [lrange $batch $half end]] $queue]
+}
+puts "threshold voltage: [llength $candidates] SLVT cells tried, $swapped to LVT, $returned kept"
+dict set stage_figures recover_slvt_tried [llength $candidates]
+dict set stage_figures recover_slvt_to_lvt $swapped
+report_line "vt"
+
+#==============================================================================
+# Sizing down
+#==============================================================================
+
+# Cells on paths with slack are then sized down by the layout tool's power
+# recovery. It times the changed nets on estimated wires, which read setup
+# about 4 ps better than their extraction in layout J, so it stops
+# recover_size_guard ps above the floor. Resized cells are legalized with
+# the rest locked, and their nets routed again. Should the extraction still
+# put setup under the floor, a setup repair round follows.
+remove_fillers
+set states [cell_states $block]
+set pins [net_pins $block]
+global_route -start_incremental
+repair_timing -recover_power $recover_paths_pct -setup_margin [expr {$recover_setup_floor + $recover_size_guard}] \
+    -skip_vt_swap
+if {[worst_slack -min] < $hold_stop} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+set rerouted [route_changes $states $pins $stage_out/reports/route_drc.rpt]
+extract_routed
+report_line "sized"
+
+if {[worst_slack -max] < $setup_stop} {
+    remove_fillers
+    set states [cell_states $block]
+    set pins [net_pins $block]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $recover_setup_floor
+    incr rerouted [route_changes $states $pins $stage_out/reports/route_drc.rpt]
+    extract_routed
+    report_line "repaired"
+}
+dict set stage_figures recover_nets_rerouted $rerouted
+
+#==============================================================================
+# Checks and results
+#==============================================================================
+
+lassign [figures] setup hold slews caps fanouts
+if {$setup < $setup_stop || $hold < $hold_stop || $slews + $caps + $fanouts} {
+    error [format "recovery left setup %.1f ps, hold %.1f ps, %d slew, %d capacitance, %d fanout faults" \
+        $setup $hold $slews $caps $fanouts]
+}
+close $channel
+
+check_placement -verbose -report_file_name $stage_out/reports/placement.rpt
+check_rows_filled $stage_out/reports/rows.rpt
+report_route_faults $stage_out/reports/route_drc.rpt
+check_supplies
+
+# The swaps change no wire, so the extraction after sizing stands. The
+# constraints are read again for the report, without the stage's margins.
+save_stage
+read_constraints
+read_spef $stage_out/$design.spef
+check_constraints
+report_stage recover
