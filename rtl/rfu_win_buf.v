@@ -72,6 +72,16 @@ module rfu_win_buf (
     wire [319:0] write_even_word = {4{write_even}};
     wire [319:0] write_odd_word = {4{write_odd}};
 
+    // A row covers two of a bank's five macros. The others would take a write
+    // with no mask bit set, which changes nothing, so their write clocks stay
+    // off. Macro i holds row bits 64i to 64i+63.
+    wire [4:0] write_macro = {write_column[3],
+                              write_column[3] | write_column[2],
+                              write_column[2] | write_column[1],
+                              write_column[1] | write_column[0],
+                              write_column[0]};
+    wire [4:0] write_enable = {5{write_valid}} & write_macro;
+
     //==========================================================================
     // Macros
     //==========================================================================
@@ -90,7 +100,7 @@ module rfu_win_buf (
                 .ren     (read_even),
                 .raddr   (rd_word),
                 .rdata   (even_data[64*i +: 64]),
-                .wen     (write_valid),
+                .wen     (write_enable[i]),
                 .waddr   (write_word),
                 .wdata   (write_even_word[64*i +: 64]),
                 .wmask   (write_mask[64*i +: 64])
@@ -103,7 +113,7 @@ module rfu_win_buf (
                 .ren     (read_odd),
                 .raddr   (rd_word),
                 .rdata   (odd_data[64*i +: 64]),
-                .wen     (write_valid),
+                .wen     (write_enable[i]),
                 .waddr   (write_word),
                 .wdata   (write_odd_word[64*i +: 64]),
                 .wmask   (write_mask[64*i +: 64])
