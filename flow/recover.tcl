@@ -110,7 +110,9 @@ proc swap_all {insts suffix} {
 
 set candidates {}
 foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isFiller]} continue
+    set name [$master getName]
     if {![string match *_ASAP7_75t_SL $name]} continue
     regsub {_SL$} $name _L twin
     if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
@@ -128,7 +130,7 @@ set setup_now [worst_slack -max]
 while {[llength $queue]} {
     set queue [lassign $queue batch]
     swap_all $batch L
-    if {[worst_slack -max] >= min($setup_stop, $setup_now)} {
+    if {[worst_slack -max] >= min($setup_stop, $setup_now) && [worst_slack -min] >= $hold_stop} {
         incr swapped [llength $batch]
         set setup_now [worst_slack -max]
         continue
