@@ -80,11 +80,21 @@ proc odb_name {name} {
     string map {[ \\[ ] \\]} $name
 }
 
+# The macro behind a gate, through the buffers that the tree builder may
+# have put on the gated net
 proc macro_of {gate} {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { return [$iterm getInst] }
+    set net [[$gate findITerm GCLK] getNet]
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} { return $inst }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+        }
+        set net $next
     }
-    error "macro clock gate [$gate getName] drives nothing"
+    error "macro clock gate [$gate getName] reaches no macro"
 }
 
 set chains {}
@@ -98,6 +108,7 @@ foreach gate $macro_gates {
         if {[string match ${side}*_in* $name]} { lappend inputs $pin }
         if {$side eq "r" && [string match rdata_out* $name]} { lappend outputs $pin }
     }
+    if {![llength $inputs]} { error "no input pin of [$macro getName] behind [$gate getName]" }
     set enable [get_pins [$gate getName]/ENA]
     set writers {}
     foreach start [get_fanin -to [concat $inputs $enable] -startpoints_only -flat] {
