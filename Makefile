@@ -406,13 +406,14 @@ include eco/eco.mk
 # over the clock pin transition range on the same layout, the last with the
 # sign-off's parasitics. Each part runs whatever the others give, and the
 # target fails if any of them fails. Open items stand in signoff/pending.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. A functional ECO, where
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The mutants of the register
+# gates' lines run beside it. A functional ECO, where
 # eco/ holds one, is signed off beside the grade's layout by its own
 # configuration.
 SIGNOFF_JOBS ?= $(if $(ECO_PATCHES),6,8)
 
 signoff: $(BUILD)/final/done $(HANDOFF)/done $(if $(ECO_PATCHES),$(ECO_BUILD)/final/done $(ECO_HANDOFF)/done)
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target release-signoff $(if $(ECO_PATCHES),eco-signoff)
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target release-signoff gating-mutants $(if $(ECO_PATCHES),eco-signoff)
 
 release-signoff: $(BUILD)/final/done power-sources $(HANDOFF)/done
 	@failed=""; \
