@@ -271,7 +271,16 @@ module rfu_axi_rd (
     wire tag_pop  = r_take & m_axi_rlast;
     wire tag_head = tag_bits[tag_rd];
 
-    always @(posedge clk) begin
+    wire clk_tag;
+
+    rfu_clk_gate u_gate_tag (
+        .clk       (clk),
+        .enable    (split_go),
+        .scan_en   (scan_en),
+        .gated_clk (clk_tag)
+    );
+
+    always @(posedge clk_tag) begin
         if (split_go) begin
             tag_bits[tag_wr] <= split_hdr;
         end

@@ -354,9 +354,6 @@ module rfu_rd_sched #(
     address_group <= group;
     address_base  <= lane_base;
     address_phase <= lane_phase;
-    address_limit <= active_limit_x;
-    address_set   <= active_set;
-    address_hpel  <= active_hpel;
   end
 
   //============================================================================
@@ -382,9 +379,6 @@ module rfu_rd_sched #(
     macro_group <= address_group;
     macro_base  <= address_base;
     macro_phase <= address_phase;
-    macro_limit <= address_limit;
-    macro_set   <= address_set;
-    macro_hpel  <= address_hpel;
   end
 
   //============================================================================
@@ -405,12 +399,33 @@ module rfu_rd_sched #(
   always @(posedge clk) begin
     win_group <= macro_group;
     win_phase <= macro_phase;
-    win_set   <= macro_set;
-    win_hpel  <= macro_hpel;
     for (window_lane = 0; window_lane < FILTER_LANES; window_lane = window_lane + 1) begin
       for (tap = 0; tap < 8; tap = tap + 1)
         win_col[5*(8*window_lane+tap) +: 5] <= tap_column(macro_base[6*window_lane +: 6], tap[2:0], macro_limit);
     end
+  end
+
+  // Job fields of the three stages
+  // These copies change only in the three cycles after a transfer or a reset,
+  // and setup_full stays low for at least nine cycles after either.
+  wire job_copy_clk;
+
+  rfu_clk_gate u_gate_job_copy (
+    .clk       (clk),
+    .enable    (~setup_full),
+    .scan_en   (scan_en),
+    .gated_clk (job_copy_clk)
+  );
+
+  always @(posedge job_copy_clk) begin
+    address_limit <= active_limit_x;
+    address_set   <= active_set;
+    address_hpel  <= active_hpel;
+    macro_limit   <= address_limit;
+    macro_set     <= address_set;
+    macro_hpel    <= address_hpel;
+    win_set       <= macro_set;
+    win_hpel      <= macro_hpel;
   end
 
   //============================================================================
