@@ -156,8 +156,9 @@ report_line "vt"
 # recovery. It times the changed nets on estimated wires, which read setup
 # about 4 ps better than their extraction in layout J, so it stops
 # recover_size_guard ps above the floor. Resized cells are legalized with
-# the rest locked, and their nets routed again. Should the extraction still
-# put setup under the floor, a setup repair round follows.
+# the rest locked, and their nets routed again. Should the extraction put
+# setup under the floor or hold under its stop, as the new routes of layout
+# K did (-3.4 and -2.3 ps), a repair round follows.
 remove_fillers
 set states [cell_states $block]
 set pins [net_pins $block]
@@ -171,12 +172,13 @@ set rerouted [route_changes $states $pins $stage_out/reports/route_drc.rpt]
 extract_routed
 report_line "sized"
 
-if {[worst_slack -max] < $setup_stop} {
+if {[worst_slack -max] < $setup_stop || [worst_slack -min] < $hold_stop} {
     remove_fillers
     set states [cell_states $block]
     set pins [net_pins $block]
     global_route -start_incremental
     repair_timing -setup -setup_margin $recover_setup_floor
+    repair_timing -hold -hold_margin $eco_hold_margin
     incr rerouted [route_changes $states $pins $stage_out/reports/route_drc.rpt]
     extract_routed
     report_line "repaired"
