@@ -191,3 +191,46 @@ covers it.
      - The plan allowed RTL changes only where Vt cannot close a path, yet spent SLVT only after the RTL changes, so no split could ever be justified.
      - The trial used the flow's sizing and Vt swaps as they stood. Nothing failed after them, at 11.89% SLVT cells, so no RTL change was made.
      - Failing end points by class, unit and depth, and SLVT share (run 2026-12-21 grade trial)
+
+4. Review of the power and area recovery at 1.2 GHz
+====================================================
+
+The plan of release 2.1 was read against the requirements, the plan's
+section on the recovery and release 2.0's measured figures and RTL, and the
+five cases below were worked through it. Each was a fault of the plan. The
+last column names the run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-27
+     - moderate
+     - The plan took 2.23 mW from gating registers that already have their own gates (the command contexts, 231 gates in the configuration registers), so 20.0 mW of standard-cell power was out of reach, and its 73.4 mW total disagreed with its own parts.
+     - The aim is 21.0 mW for the standard cells and 74.42 mW in all. The baseline measurement came first and found a source that the plan lacked: every write cycle enabled all ten macros, 317.71 macro writes per block against 127.08 needed, 13.55 mW of the macros' power. Each macro's write clock now runs only for its own rows.
+     - Run 2026-12-21 recovery baseline; sign-off power of the final layout (release 2.1)
+   * - DR-28
+     - serious
+     - The macros' typical-only view times a setup of 50 ps and a clock-to-output of 240 ps at SS, against about 75 and 296 ps there. A recovery down to +5 ps on the paths into the macros would leave about -20 ps of real slack that the sign-off cannot see, and the paths from their outputs are short by 57 ps the same way.
+     - Setup margins of 25 ps into the macro pins and 57 ps from their outputs at SS, derived in the specification (section 5.1.6), read from the sign-off's slacks by ``make check-setup-margin`` on release 2.0 first (no shortfall) and on every later layout, and held as constraints by the recovery stage.
+     - Run 2026-12-21 recovery baseline (release 2.0 passes); margin check of the final layout
+   * - DR-29
+     - moderate
+     - A macro clock branch taken from the root shares only the root buffer with the registers that write the macros, and the 5% derates on about 430 ps of unshared path cost about 21 ps at SS and 13 ps at FF, near the one-buffer trial that left 812 hold cells.
+     - Each macro clock gate leaves the tree for a buffer chain from the lowest tree net that the registers driving its port share, above every register gate. The chain's length is set by the macro pins' hold slack at FF with the derates counted, and checked against the setup margins at SS. The flop tree is balanced on its own sinks.
+     - Hold cells by class and the clock report of the final layout (runs/recovery_layout.rst)
+   * - DR-30
+     - moderate
+     - The 160 crossing hold cells judged unneeded at nominal clock pin transitions sit on ends at +1 to +2 ps, and the clock pin range costs 1.8 to 2.0 ps, so an end left without its cell passes sign-off but fails the clock pin timing check.
+     - Crossings are repaired only from the eco stage on, once clk_cfg's root delays are set on extracted wires, with 2.0 ps more hold uncertainty for the worse end of the clock pin range. The tree stage no longer pads them on wires whose clock balance is up to 30 ps off.
+     - Clock pin timing and margin check of the final layout (release 2.1)
+   * - DR-31
+     - minor
+     - The plan required every gate's enable ORed with its domain's reset and every mutant of the changed lines caught, but the candidate registers have no reset value, so a mutant dropping the reset term changes no port.
+     - Gates in front of registers without a reset value have no reset term; the one gate whose registers have a reset value ORs it in, and its mutant is caught. Mutants of the changed lines that no port can show are listed with their reason.
+     - ``make gating-mutants`` (74 mutants) and the four-state reset simulation (release 2.1)

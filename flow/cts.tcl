@@ -19,10 +19,12 @@ estimate_parasitics -placement
 # Clock trees
 #==============================================================================
 
-# The tree is built with the macros' clock gates among its sinks. Built
-# without them, the clk_core tree of layout I took 1,106 buffers in ten
-# levels against 766 in eight, 25 ps later, for the same registers. The
-# gates leave the tree below, once it is built.
+# The tree is built with the macros' clock gates among its sinks, as in
+# release 1.3, and the gates leave it below, once it is built. Built without
+# them, the clk_core tree took 1,106 buffers in ten levels on layout I and
+# 850 in nine on layout J, against 766 in eight on layout H with them, so
+# the builder's count moves with small changes and neither way was shown
+# to be smaller.
 set block [ord::get_db_block]
 set macro_gates {}
 foreach inst [$block getInsts] {
