@@ -147,7 +147,7 @@ foreach gate $macro_gates {
     $buffer setLocation {*}[[tree_driver $split] getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "[$gate getName]_clock0"]
+    set net [odb::dbNet_create $block "[$gate getName]_clock0_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     [$gate findITerm CLK] connect $net
@@ -214,7 +214,7 @@ for {set step 0} {$step < $macro_clock_chain_limit && [llength $growing]} {incr 
         set net [[$last findITerm Y] getNet]
         [$gate findITerm CLK] disconnect
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block "[$gate getName]_clock$length"]
+        set net [odb::dbNet_create $block "[$gate getName]_clock${length}_net"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         [$gate findITerm CLK] connect $net
