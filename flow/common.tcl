@@ -165,6 +165,17 @@ proc extract_routed {} {
     read_spef $::stage_out/$::design.spef
 }
 
+# Parasitics of the stage's routes by the open extractor, from a DEF, as
+# extract.tcl gives them to the later stages and as the sign-off extracts
+proc extract_open {} {
+    set folder $::stage_out/extract
+    file mkdir $folder
+    write_def $folder/$::design.def
+    exec env STAGE_OUT=$folder openroad -no_splash -exit -threads $::threads flow/extract.tcl \
+        > $folder/extract.log 2>@1
+    read_spef $folder/$::design.spef
+}
+
 proc save_stage {} {
     write_db      $::stage_out/$::design.odb
     write_def     $::stage_out/$::design.def

@@ -31,9 +31,21 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 # margin as uncertainty and their clock-to-output the slow corner's delay,
 # so that every stop below holds the margins of the specification, section
 # 5.1.6.
-set macro_clock_pins [get_pins {*u_macro/rclk *u_macro/wclk}]
-set_clock_uncertainty -setup [expr {28 + $macro_input_margin}] $macro_clock_pins
-set_timing_derate -late -cell_delay $macro_late_derate [get_lib_cells */$macro_master]
+proc margin_constraints {} {
+    set_clock_uncertainty -setup [expr {28 + $::macro_input_margin}] [get_pins {*u_macro/rclk *u_macro/wclk}]
+    set_timing_derate -late -cell_delay $::macro_late_derate [get_lib_cells */$::macro_master]
+}
+margin_constraints
+
+# New routes move the clocks' mean arrival, from which the port delays
+# count, so the constraints are read again after each extraction, and the
+# wires once more behind them.
+proc extract_again {} {
+    extract_open
+    read_constraints
+    margin_constraints
+    read_spef $::stage_out/extract/$::design.spef
+}
 
 proc figures {} {
     list [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
@@ -81,12 +93,49 @@ set setup_stop [expr {min($recover_setup_floor, $setup_before)}]
 set hold_stop  [expr {min($eco_hold_margin, $hold_before)}]
 
 #==============================================================================
+# Sizing down
+#==============================================================================
+
+# Cells on paths with slack are sized down first by the layout tool's power
+# recovery, which stops recover_size_guard ps above the floor because it
+# times the changed nets on estimated wires. Resized cells are legalized with
+# the rest locked, and their nets routed again. The layout is then extracted
+# by the open extractor as the sign-off extracts: the layout tool's own
+# extraction read setup 8 ps worse than it on layout L's unchanged routes.
+# Should setup fall under the floor or hold under its stop, as the new
+# routes of layout K did (-3.4 and -2.3 ps), a repair round follows.
+remove_fillers
+set states [cell_states $block]
+set pins [net_pins $block]
+global_route -start_incremental
+repair_timing -recover_power $recover_paths_pct -setup_margin [expr {$recover_setup_floor + $recover_size_guard}] \
+    -skip_vt_swap
+if {[worst_slack -min] < $hold_stop} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+set rerouted [route_changes $states $pins $stage_out/reports/route_drc.rpt]
+if {$rerouted} { extract_again }
+report_line "sized"
+
+if {[worst_slack -max] < $setup_stop || [worst_slack -min] < $hold_stop} {
+    remove_fillers
+    set states [cell_states $block]
+    set pins [net_pins $block]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $recover_setup_floor
+    repair_timing -hold -hold_margin $eco_hold_margin
+    incr rerouted [route_changes $states $pins $stage_out/reports/route_drc.rpt]
+    extract_again
+    report_line "repaired"
+}
+dict set stage_figures recover_nets_rerouted $rerouted
+
+#==============================================================================
 # Threshold voltage
 #==============================================================================
 
-# SLVT cells go back to their LVT twins, which have the same footprint and
-# pins, so no wire changes, and are timed on the extracted wires before
-# anything moves. Cells are taken in batches by the worst slack
+# SLVT cells then go back to their LVT twins, which have the same footprint
+# and pins, so no wire changes and the extraction stands. Cells are taken in batches by the worst slack
 # through them, largest first. A batch that takes setup below the floor goes
 # back and is tried again in halves, down to recover_vt_smallest cells.
 proc worst_through {inst} {
@@ -149,43 +198,6 @@ dict set stage_figures recover_slvt_to_lvt $swapped
 report_line "vt"
 
 #==============================================================================
-# Sizing down
-#==============================================================================
-
-# Cells on paths with slack are then sized down by the layout tool's power
-# recovery. It times the changed nets on estimated wires, which read setup
-# about 4 ps better than their extraction in layout J, so it stops
-# recover_size_guard ps above the floor. Resized cells are legalized with
-# the rest locked, and their nets routed again. Should the extraction put
-# setup under the floor or hold under its stop, as the new routes of layout
-# K did (-3.4 and -2.3 ps), a repair round follows.
-remove_fillers
-set states [cell_states $block]
-set pins [net_pins $block]
-global_route -start_incremental
-repair_timing -recover_power $recover_paths_pct -setup_margin [expr {$recover_setup_floor + $recover_size_guard}] \
-    -skip_vt_swap
-if {[worst_slack -min] < $hold_stop} {
-    repair_timing -hold -hold_margin $eco_hold_margin
-}
-set rerouted [route_changes $states $pins $stage_out/reports/route_drc.rpt]
-extract_routed
-report_line "sized"
-
-if {[worst_slack -max] < $setup_stop || [worst_slack -min] < $hold_stop} {
-    remove_fillers
-    set states [cell_states $block]
-    set pins [net_pins $block]
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $recover_setup_floor
-    repair_timing -hold -hold_margin $eco_hold_margin
-    incr rerouted [route_changes $states $pins $stage_out/reports/route_drc.rpt]
-    extract_routed
-    report_line "repaired"
-}
-dict set stage_figures recover_nets_rerouted $rerouted
-
-#==============================================================================
 # Checks and results
 #==============================================================================
 
@@ -201,10 +213,14 @@ check_rows_filled $stage_out/reports/rows.rpt
 report_route_faults $stage_out/reports/route_drc.rpt
 check_supplies
 
-# The swaps change no wire, so the extraction after sizing stands. The
-# constraints are read again for the report, without the stage's margins.
+# The constraints are read again for the report, without the stage's
+# margins.
 save_stage
 read_constraints
-read_spef $stage_out/$design.spef
+if {$rerouted} {
+    read_spef $stage_out/extract/$design.spef
+} else {
+    load_wires
+}
 check_constraints
 report_stage recover
