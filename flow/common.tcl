@@ -67,18 +67,9 @@ proc repair_hold_within_clocks {margin options} {
     set cfg  [get_clocks clk_cfg]
     set_false_path -hold -from $core -to $cfg
     set_false_path -hold -from $cfg -to $core
-    repair_hold $margin $options
+    repair_timing -hold -hold_margin $margin {*}$options
     unset_path_exceptions -hold -from $core -to $cfg
     unset_path_exceptions -hold -from $cfg -to $core
-}
-
-# Hold repair, which alone may take the kit's hold buffers (flow settings,
-# hold_delay_cells)
-proc repair_hold {margin {options {}}} {
-    set cells [get_lib_cells [lmap cell $::hold_delay_cells { string cat */ $cell }]]
-    unset_dont_use $cells
-    repair_timing -hold -hold_margin $margin {*}$options
-    set_dont_use $cells
 }
 
 # Every endpoint constrained, every register clocked, every port timed. Until

@@ -92,7 +92,7 @@ if {$asked || $delay_change || $setup < $setup_margin || $hold < 0 ||
 
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_hold $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 
     route_changes $states $pins $stage_out/reports/route_drc.rpt
 }

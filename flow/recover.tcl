@@ -111,7 +111,7 @@ global_route -start_incremental
 repair_timing -recover_power $recover_paths_pct -setup_margin [expr {$recover_setup_floor + $recover_size_guard}] \
     -skip_vt_swap
 if {[worst_slack -min] < $hold_stop} {
-    repair_hold $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 }
 set rerouted [route_changes $states $pins $stage_out/reports/route_drc.rpt]
 if {$rerouted} { extract_again }
@@ -123,7 +123,7 @@ if {[worst_slack -max] < $setup_stop || [worst_slack -min] < $hold_stop} {
     set pins [net_pins $block]
     global_route -start_incremental
     repair_timing -setup -setup_margin $recover_setup_floor
-    repair_hold $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     incr rerouted [route_changes $states $pins $stage_out/reports/route_drc.rpt]
     extract_again
     report_line "repaired"

@@ -194,14 +194,6 @@ set hold_margin        6
 set eco_hold_margin    -0.01
 set hold_repair_options {}
 
-# Hold repair alone may also take the kit's hold buffers, which give two to
-# three times a BUFx2's delay (HB3 and HB4 at RVT: 26 to 41 ps against 13 to
-# 19 ps at FF). Layout M padded its input buses with chains of two and three
-# BUFx2, 611 cells for 232 bits, and had 1,665 hold cells in all. Every
-# other step keeps them barred with the fractional sizes.
-set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-                      HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
 # Power recovery on the routed database. It stops at recover_setup_floor ps
 # of setup slack at SS, with the macros' setup margins of the specification,
 # section 5.1.6, held as constraints: macro_input_margin ps of uncertainty at
