@@ -258,3 +258,39 @@ are ideal and wires are estimated from placement.
      - 0
      - 11,233.1 cells
      - release_2_0.rst
+   * - 2026-12-21 recovery baseline (release 2.0 rebuilt)
+     - make signoff on a clean clone of b469aa8, PASS; power, tree, hold cells and margins measured
+     - +17.1 (sign-off)
+     - 0
+     - +2.2 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,233.1 cells
+     - recovery_baseline.rst
+   * - 2026-12-21 layouts I and J
+     - global route (I); eco and a first recovery (J); not signed off
+     - +7.5 and +13.0 (layout tool)
+     - 0
+     - -33.1 and +0.6 (layout tool)
+     - 0
+     - 0 (J)
+     - 11,467.4 and 11,350.6 with taps
+     - recovery_layout.rst
+   * - 2026-12-21 layout K
+     - GDS; sign-off stopped on a netlist name clash
+     - +9.1 (layout tool)
+     - 0
+     - +1.0 (layout tool)
+     - 0
+     - 0
+     - 11,334.6 with taps
+     - recovery_layout.rst
+   * - 2026-12-21 layout L
+     - GDS; sign-off run, failed only rebuilt and record (views and figures not yet committed)
+     - +2.6 (sign-off)
+     - 0
+     - +1.0 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,335.1 cells
+     - recovery_layout.rst
