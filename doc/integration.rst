@@ -12,14 +12,16 @@ Tukuche-RFU integration notes
 Tukuche-RFU is delivered as a hard block for the decoder's top level, one
 instance for each inter-prediction pipe. It is flat on ASAP7, 208.98 x
 139.32 um, with its pins on the north and west edges, and is timed at
-1.2 GHz (833 ps) at SS (0.63 V, 100 C). It is delivered as release 2.0, the
-1.2 GHz grade of release 1.3's function. Release 1.3 remains the 1.06 GHz
-(943 ps) part, built from tag v1.3 with its own views, and section 10 gives
-what the decoder changes between the two. The figures below are from
-release 2.0, whose layout is run 2026-12-21 layout H, signed off with the
-hold margin of section 3.4. It passed the sign-off command in full with
-67,011 placed cells (make signoff on a clean clone of commit 0932599, run
-2026-12-21 release 2.0).
+1.2 GHz (833 ps) at SS (0.63 V, 100 C). It is delivered as release 2.1,
+release 2.0's 1.2 GHz part of release 1.3's function with its power and
+area recovered, in the same outline with the same pins, straps, abstract
+LEF and pin list. Release 1.3 remains the 1.06 GHz (943 ps) part, built
+from tag v1.3 with its own views; section 10 gives what the decoder changes
+between 1.3 and 2.0, and section 11 between 2.0 and 2.1. The figures below
+are from release 2.1, whose layout is run 2026-12-21 layout M, signed off
+with the hold margin of section 3.4 and the macro setup margins of the
+specification, section 5.1.6, with 68,061 placed cells (runs/
+release_2_1.rst).
 
 2. Views
 ========
@@ -110,9 +112,9 @@ covered by the tolerance, so it is reported.
 The layout tool's timer shortens the early delay of a gate whose inputs are
 driven by one net, as if they switched together, and the sign-off timer
 does not. The models are therefore written with that timer set to time such
-inputs one by one, so that they follow the sign-off timer. On layout H the
-check passes (make handoff of release 2.0). Every port figure lies within
-1.57 ps of flat timing (setup of s_axil_araddr[11] at SS), the input
+inputs one by one, so that they follow the sign-off timer. On layout M the
+check passes (make handoff of release 2.1). Every port figure lies within
+0.78 ps of flat timing (setup of s_axil_araddr[6] at SS), the input
 capacitances agree exactly, and the LEF and the Liberty reads pass. The release 1.0 models, written without that
 setting, were up to 18.3 ps pessimistic in hold on twelve clk_cfg inputs.
 
@@ -149,31 +151,32 @@ Into the macros' pins (at rclk and wclk)      28 ps     19 ps
 -------------------
 
 The insertion delay of each clock, from its pin to the clock pins of its
-registers, is given below at both corners (``make clock-report`` on the final
-layout of run 2026-12-21 layout H, with its extraction, which is the
-sign-off's). The arrivals are midway between the early and the late arrival
-of each register. The ten macros hang on the clk_core tree, two buffers
-above the flops' leaves.
+registers, is given below at SS and FF, from the sign-off's clock arrivals of
+layout M (runs/release_2_1.rst) and, for the macros, scripts/clock_branches.tcl
+on the sign-off's extraction at SS.
 
-==========  ======  ============  ========  ========  ========
-Clock       Corner  Sinks         Min ps    Mean ps   Max ps
-==========  ======  ============  ========  ========  ========
-clk_core    SS      11,919 flops  236.9     243.9     272.6
-clk_core    SS      10 macros     208.0     215.5     224.5
-clk_cfg     SS      2,621 flops   264.7     266.9     270.7
-clk_core    FF      11,919 flops  140.6     147.4     165.3
-clk_core    FF      10 macros     125.6     131.5     140.1
-clk_cfg     FF      2,621 flops   159.1     161.7     164.5
-==========  ======  ============  ========  ========  ========
+==========  ======  ==============  ========  ========  ========
+Clock       Corner  Sinks           Min ps    Mean ps   Max ps
+==========  ======  ==============  ========  ========  ========
+clk_core    SS      11,919 flops    248.7     266.4     281.8
+clk_core    SS      10 macros, rd   252.4     323.3     383.9
+clk_core    SS      10 macros, wr   216.8     256.8     312.2
+clk_cfg     SS      2,621 flops     277.9     285.6     290.2
+clk_core    FF      11,919 flops    150.8     163.3     171.2
+clk_cfg     FF      2,621 flops     166.4     170.6     173.9
+==========  ======  ==============  ========  ========  ========
 
-The macros clock 28.4 ps ahead of the flops' mean at SS and 15.9 ps at FF,
-which gives their write data pins hold time from the flops that drive them
-(specification, section 5.1.5), and clk_cfg arrives 23.0 ps after clk_core
-at SS and 14.3 ps at FF, against the aim of 24 ps at SS (section 3.1).
-The tree of layout H has 978 buffers and 4 clk_cfg root delays, against 945
-buffers on layout E (release 1.3). It reaches the flops 18.7 ps later at SS,
-on the mean, than layout E's tree (225.2 ps), in part because the moved
-macro gates load its upper levels (runs/grade_layout.rst).
+Each macro port's clock leaves the tree at the lowest net that the
+registers driving that port share, behind a chain of buffers whose length
+the hold of the macro's input pins at FF sets (specification, section
+5.1.5). The read ports therefore clock from 12 ps ahead of the registers
+that drive them to 120 ps after, and the write ports from 57 ps ahead to
+39 ps after, and every path into and out of the macros keeps the setup
+margins of the specification, section 5.1.6. clk_cfg arrives 19.2 ps after
+clk_core at SS and 7.3 ps at FF, against the aim of 24 ps at SS (section
+3.1). The clock network of layout M holds 1,063 tree buffers, 97 chain buffers
+and 5 clk_cfg root delays, 1,165 cells against 982 on layout H (release
+2.0).
 
 The port budgets of the constraints count from the clock at a register near
 the mean arrival, not from the clock pin. The Liberty views count their arcs
@@ -325,46 +328,45 @@ VDD    10.196 + 21.6 k um       1.6       10      2.151 to 137.876
 6.2 Workload power
 ------------------
 
-The workload power of the block was 75.65 mW in the sign-off of layout H,
+The workload power of the block was 61.61 mW in the sign-off of layout M,
 measured at the typical corner with the activity of the testbench's
 workload run at 833 ps. It divides as below.
 
 =======================================================  ==========
 Part                                                     Power
 =======================================================  ==========
-Ten macros, their Liberty power plus 2.27 mW each         53.42 mW
+Ten macros, their Liberty power plus 2.27 mW each         39.92 mW
 assumed
-Standard cells                                            22.23 mW
-Total                                                     75.65 mW
+Standard cells                                            21.69 mW
+Total                                                     61.61 mW
 =======================================================  ==========
 
-The standard cells' power divides by component as below, for release 1.3
-(the ECO on layout E, at 943 ps) and release 2.0 (layout H, at 833 ps),
-from ``make power-components`` on the sign-off's power run of each layout,
-with the hold cells from ``make added-cells`` (run 2026-12-21 release 2.0).
-The clock tree holds its buffers and the clk_cfg root delays, and the clock
-gates are the ICG cells. Registers are the scan flip-flops, and
-combinational logic is every other cell.
+The standard cells' power divides by component as below, for release 2.0
+(layout H) and release 2.1 (layout M), from ``make power-breakdown`` on the
+sign-off's power run of each layout (runs 2026-12-21 recovery baseline and
+release 2.1). The clock tree holds its buffers, the macro clock chains and
+the clk_cfg root delays, and the clock gates are the ICG cells. Registers
+are the scan flip-flops, and other logic is every other cell.
 
 =====================  ========  =========  ========  =========
-Component              1.3       1.3        2.0       2.0
+Component              2.0       2.0        2.1       2.1
                        cells     power      cells     power
 =====================  ========  =========  ========  =========
-Clock tree             947       4.00 mW    982       4.81 mW
-Clock gates            353       0.48 mW    353       0.54 mW
-Registers              14,540    8.28 mW    14,540    9.36 mW
-Hold cells             1,998     0.34 mW    1,512     0.30 mW
-Combinational logic    47,800    5.98 mW    49,624    7.22 mW
-Standard cells         65,638    19.09 mW   67,011    22.23 mW
+Clock tree             982       4.81 mW    1,165     5.12 mW
+Clock gates            353       0.54 mW    367       0.43 mW
+Registers              14,540    9.36 mW    14,540    8.76 mW
+Hold cells             1,512     0.30 mW    1,665     0.19 mW
+Other logic            49,624    7.22 mW    50,324    7.19 mW
+Standard cells         67,011    22.23 mW   68,061    21.69 mW
 =====================  ========  =========  ========  =========
 
-At the same workload the grade's standard cells draw 16.4% more, where the
-clock alone gives 13.2%. The macros' share rests on their typical-only
-model and on the 2.27 mW that the grade's sign-off assumes for each, the 2
-mW of the specification scaled with frequency, so these figures are
-estimates. The energy per block, the workload power times the period times
-the cycles per block, is about the same at both grades: 2.02 nJ at 1.2 GHz
-and 2.00 nJ at 1.06 GHz unscaled.
+The macros' Liberty power fell from 30.72 to 17.22 mW, because each macro's
+write clock now runs only for the tile rows that it holds. The macros' share
+rests on their typical-only model and on the 2.27 mW that the grade's
+sign-off assumes for each, the 2 mW of the specification scaled with
+frequency, so these figures are estimates. The energy per block, the
+workload power times the period times the cycles per block, is 1.64 nJ
+unscaled and 2.52 nJ at 2:1, against 2.02 and 3.09 nJ for release 2.0.
 
 6.3 IR drop
 -----------
@@ -380,21 +382,21 @@ signoff/tukuche_rfu.power.toml. The drops and the share left to the parent
 are given below.
 
 =====  ================================  ========  ======================
-Rail   Block, sign-off of layout H       Limit     Left to the parent
+Rail   Block, sign-off of layout M       Limit     Left to the parent
 =====  ================================  ========  ======================
-VDD    2.51% (17.6 mV)                   3%        0.49%
-VSS    2.13% (14.9 mV)                   3%        0.87%
+VDD    2.14% (15.0 mV)                   3%        0.86%
+VSS    1.77% (12.4 mV)                   3%        1.23%
 =====  ================================  ========  ======================
 
-Release 1.3 at 1.06 GHz drops 2.21% (15.5 mV) on VDD and 1.88% (13.2 mV) on
-VSS, so the grade leaves the parent 0.30 and 0.25 points less. The sign-off
-of the grade adds 2.27 mW to each macro, the 2 mW of the specification scaled
-with frequency. The worst point of both rails is at the macro
-u_win_buf.g_slice[2].u_sram_odd.
-The parent's grid must hold its own drop to the M9 straps within these
-shares at the same feed points. Feeding the straps elsewhere changes the
-block's drop, which must then be measured again. Both drops rest on the
-macros' typical-only model and 2 mW for each macro, so they are estimates.
+Release 2.0 dropped 2.51% (17.6 mV) on VDD and 2.13% (14.9 mV) on VSS, so
+release 2.1 leaves the parent 0.37 and 0.36 points more. The sign-off adds
+2.27 mW to each macro, the 2 mW of the specification scaled with frequency.
+The worst point of VDD is at (38.2, 12.7) um and of VSS at (78.2, 15.7) um,
+both at the south edge by the macro band. The parent's grid must hold its
+own drop to the M9 straps within these shares at the same feed points.
+Feeding the straps elsewhere changes the block's drop, which must then be
+measured again. Both drops rest on the macros' typical-only model and 2.27
+mW for each macro, so they are estimates.
 
 7. Routing
 ==========
@@ -505,24 +507,24 @@ the clk_cfg registers. Every stage inverts, because the kit's scan flip-flop
 has an inverted output only. A chain of even length delivers its input true
 and one of odd length delivers it inverted. Repair put pairs of inverters on
 some chain nets, which leave the parity as it is. The chains are given
-below, from the scan chain list of run 2026-12-21 layout H
+below, from the scan chain list of run 2026-12-21 layout M
 (handoff/tukuche_rfu_scan_chains.txt), which is traced through the final
 netlist and checked against the chain record of the clock tree stage.
 
 =====  ========  ===========  ============  ======  ===========  ==========
 Chain  Clock     Scan in      Scan out      Length  Inversions   Output
 =====  ========  ===========  ============  ======  ===========  ==========
-0      clk_core  scan_in[0]   scan_out[0]   1,702   1,710        true
-1      clk_core  scan_in[1]   scan_out[1]   1,703   1,707        inverted
-2      clk_core  scan_in[2]   scan_out[2]   1,703   1,705        inverted
-3      clk_core  scan_in[3]   scan_out[3]   1,702   1,714        true
-4      clk_core  scan_in[4]   scan_out[4]   1,703   1,711        inverted
-5      clk_core  scan_in[5]   scan_out[5]   1,703   1,719        inverted
-6      clk_core  scan_in[6]   scan_out[6]   1,703   1,719        inverted
+0      clk_core  scan_in[0]   scan_out[0]   1,702   1,714        true
+1      clk_core  scan_in[1]   scan_out[1]   1,703   1,711        inverted
+2      clk_core  scan_in[2]   scan_out[2]   1,703   1,715        inverted
+3      clk_core  scan_in[3]   scan_out[3]   1,702   1,716        true
+4      clk_core  scan_in[4]   scan_out[4]   1,703   1,717        inverted
+5      clk_core  scan_in[5]   scan_out[5]   1,703   1,709        inverted
+6      clk_core  scan_in[6]   scan_out[6]   1,703   1,715        inverted
 7      clk_cfg   scan_in[7]   scan_out[7]   2,621   2,621        inverted
 =====  ========  ===========  ============  ======  ===========  ==========
 
-The scan shift simulation of the project's checks on layout H shifted every
+The scan shift simulation of the project's checks on layout M shifted every
 chain of the final netlist with these parities and no mismatch.
 
 scan_en reaches the flip-flops through a buffer tree built with at most 64
@@ -532,17 +534,16 @@ of the 10 ns period.
 9. Limits of the sign-off
 =========================
 
-The sign-off of layout H passed, but some of its checks rest on samples,
+The sign-off of layout M passed, but some of its checks rest on samples,
 simulation or assumed figures, as listed below.
 
 * DRC: the deck checked 59 of the die's 294 windows. The others were not
   checked.
-* Equivalence: the sign-off command's comparison of the final netlist with
-  the RTL settled 1,164 of its 45,243 compare points, in the address
-  generator's multiplier inputs, on 20,000 random cycles rather than by
-  proof. The project's own equivalence run proved the stitched netlist of
-  the grade, taken after global placement, equal to the RTL in full (CI of
-  commit 0932599).
+* Equivalence: the sign-off command proved the final netlist's 163
+  outputs, the next states of its 14,560 registers and its 1,440 macro
+  inputs equal to the synthesized netlist, with scan_en held at 0 and the
+  scan outputs left out. The project's own equivalence run proves the
+  stitched netlist equal to the RTL in full, in CI.
 * Mutants: 29 of 30 were caught. The survivor removes the reset term of a
   macro's read clock gate, which changes no port. The testbench's RTL build
   fails on it, but the sign-off command's mutation run sees the ports alone
@@ -553,15 +554,17 @@ simulation or assumed figures, as listed below.
 * Hold: the margins of section 3.4 are derived from the sign-off command's
   notes on flat timing of ASAP7 blocks and from the kit's gate delays, not
   from a flat timing run of this block in a parent, which this project has
-  not made. The thinnest hold checks are at scan inputs, +2.2 ps over
-  their 6 ps margin at FF, and at the macros' write data pins, +2.4 ps over
-  their 11 ps margin.
+  not made. The thinnest hold check of layout M is at the window buffer's
+  write register (u_win_buf.write_odd[62]), +1.1 ps over its 6 ps margin at
+  FF, and that of the macros' pins at a read address pin (raddr_in[2] of
+  g_slice[3].u_sram_even), +3.9 ps over its 11 ps margin.
 * Abstract: the Liberty views follow the sign-off timer, which times every
   input of a gate alone. Where one net drives several inputs of a gate, the
   layout tool's timer reads the early delay shorter. On layout E, under
   release 1.3's port budgets, it read hold at s_axil_araddr[4] as +55.7 ps
   at FF against the sign-off timer's +65.9 ps. That reduction is in neither
-  the sign-off nor the models, and it was not measured again on layout H.
+  the sign-off nor the models, and it was not measured again on layouts H
+  and M.
 * Pin access: the parent run of section 7.4 uses the layout tool's router
   alone, which also reached the pins of the release 1.0 abstract inside
   their obstructions, so the pin clearance rests on the kit's spacing rule
@@ -607,3 +610,24 @@ first beat at 55 cycles the workload run gives 33 cycles per block unscaled
 and 50 at 2:1 (``make bench-latency``, run 2026-12-21 release 2.0), against
 32 and 49 at 48 cycles. Both stay within the targets of 36 and 64 cycles,
 so the decoder needs no change to its memory path for the grade.
+
+11. What the decoder changes for release 2.1
+============================================
+
+Release 2.1 takes the place of release 2.0 in the decoder. The clocks, the
+port budgets, the uncertainties, the hold margins and the clock pin
+transition range of sections 3 and 10 are unchanged, and so are the
+outline, the pins and their order, the M9 straps with their cut-outs, the
+abstract LEF and the pin list, which equal release 2.0's byte for byte. The
+decoder swaps the netlist, the SPEF and the timing views (Liberty at SS and
+FF). The SDC of both modes changes only in the reference register of the
+port delays, and the scan chain list and the GDS follow the new placement.
+
+The function, the registers, the cycles per block and the reference model
+are release 2.0's. Registers that hold their value now do so behind more
+clock gates, which changes nothing at the ports. The figures that change
+for the parent are the workload power (61.61 against 75.65 mW, section
+6.2), the IR drop and the share left to the parent's grid (section 6.3),
+and the clock insertion delay (about 266 ps against 244 ps at SS, section
+3.2), which the Liberty views carry inside their arcs.
+

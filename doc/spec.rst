@@ -21,9 +21,9 @@ follow ITU-T H.266, clauses 8.5.6.3.1 and 8.5.6.3.2. The ports, registers and
 the arithmetic are given in the interface description, which is part of this
 specification.
 
-The block is flat on ASAP7 and is to be signed off at 1.2 GHz (833 ps) at the
-SS corner (0.63 V, 100 C) as release 2.0, the speed grade of release 1.3's
-function. Release 1.3 remains the 1.06 GHz (943 ps) part, built from its tag
+The block is flat on ASAP7 and is signed off at 1.2 GHz (833 ps) at the SS
+corner (0.63 V, 100 C) as release 2.1, the power and area recovery of release
+2.0, the speed grade of release 1.3's function. Release 1.3 remains the 1.06 GHz (943 ps) part, built from its tag
 (v1.3), with the same outline, pins and M9 straps. The requirements plan about
 50,000 placed standard cells and ten fakeregfile_64x64 macros. At the four
 filter lanes that the throughput needs, the routed block of the grade holds
@@ -52,6 +52,16 @@ point after the flow's sizing and Vt swaps (design review DR-26). The grade
 keeps release 1.3's outline, and the 46% starting utilization is not applied
 again. The grade's first synthesis starts the outline at 46.55%, against
 45.86% for release 1.3 (design review DR-23).
+
+Release 2.1, the grade's power and area recovery, changes the RTL by
+register clock gating alone, and its RTL is frozen at commit 6dec690. The
+address generator gates 477 more registers behind twelve gates, the read
+scheduler 19 and the read master 32 behind one gate each, and each macro's
+write clock opens only for the tile rows that reach its columns (section
+3). Every register and every macro word holds release 2.0's value in every
+cycle, so samples, tags, read requests and cycles per block are release
+2.0's, and the reference model is unchanged. The registers behind the new
+gates, and the rules for their enables, are given in section 5.1.
 
 
 2. Data flow
@@ -130,7 +140,11 @@ alignment, so it fits one slot.
 The tile decoder writes one 80-bit tile row into each bank in the same cycle,
 at the same word, with a write mask that selects the tile's column. Each
 macro's write data is therefore a fixed wiring of the decoder's 160-bit write
-data. A read takes one 320-bit row from one bank.
+data. A tile column reaches one or two of a bank's five macros, and only
+those are enabled, since a write with no mask bit set changes no word. The
+other macros' write clocks stay off, which took the macros' workload power
+from 30.72 to 17.22 mW in release 2.1 (sign-off power of layout M). A read takes one 320-bit row from
+one bank.
 
 A slot is taken when the footprint's first tile is requested, so that header
 round trips do not hold a slot. It becomes ready once its last tile row has
@@ -168,11 +182,18 @@ clk_core   833 ps    10 ns     datapath, read master, command and output ports
 clk_cfg    1,666 ps  10 ns     AXI4-Lite slave and configuration registers
 =========  ========  ========  ==============================================
 
-Every register with an enable is clocked through an rfu_clk_gate. Because the
-resets are synchronous, each gate's enable is ORed with its domain's reset, or
-a reset would never reach the registers behind a closed gate. The macros' read
-and write clocks are gated by their enables inside rfu_sram_64x64, because the
-macro model charges 1.345 pJ for every clock edge.
+Registers that load under an enable are clocked through an rfu_clk_gate,
+whose test enable is scan_en so that shift clocks every chain. Because the
+resets are synchronous, a gate in front of registers with a reset value has
+its domain's reset ORed into its enable, or a reset would never reach them
+behind a closed gate. A gate in front of registers without a reset value has
+no reset term, since a mutant that drops one could change no port (design
+review DR-31). An enable is a register or a short path from registers,
+because it is timed against the gate's clock, which arrives ahead of the
+registers' own. The macros' read and write clocks are gated by their enables
+inside rfu_sram_64x64, because the macro model charges 1.345 pJ for every
+clock edge, and each macro's write enable is open only for the tile rows
+that reach its columns (section 3).
 
 Events of the clk_core domain that set a STATUS flag are held over two
 clk_core cycles, so that exactly one clk_cfg edge takes them whichever phase
@@ -205,8 +226,11 @@ ps of hold and takes 24 ps of their setup, which short paths can spare. The
 only paths from clk_core to clk_cfg, the five status events of the table
 above, lose 24 ps of hold, and they have slack for it. The crossings took 956
 hold cells on layout F (run 2026-12-21 grade trial), and with the offset and
-the macro clock of section 5.1.5 they took 177 on layout H, the released
-layout (run 2026-12-21 layouts G and H). The offset lies inside the block's trees. The skew allowance
+the macro clock of section 5.1.5 they took 177 on layout H, release 2.0's
+layout (run 2026-12-21 layouts G and H). From release 2.1 on, the crossings
+are repaired only at the eco stage, once clk_cfg's root delays are set on
+extracted wires, with 2.0 ps more hold uncertainty for the clock pin
+transition range of section 5.1.1 (design review DR-30). The offset lies inside the block's trees. The skew allowance
 between the two pins below and the inter-clock uncertainties that carry it are
 unchanged.
 
@@ -250,17 +274,18 @@ The low end is the fastest edge that a cell of the kit can deliver into a
 pin. The kit has no dedicated clock buffers, so its largest buffers were
 tried, each with a 5 ps edge at its input (the first index of the kit's
 tables), driving the pin's net of the final layout with the sign-off's
-extracted parasitics. The net of clk_core holds 0.79 fF of wire and the
-BUFx16f root buffer of the block's tree. The net of clk_cfg holds 0.24 fF of
-wire and a BUFx4. The rising transitions at the pins are given below.
+extracted parasitics. On layout M, release 2.1's, the net of clk_core holds
+1.37 fF of wire and the BUFx16f root buffer of the block's tree, and the net
+of clk_cfg holds 0.22 fF of wire and a BUFx4. The rising transitions at the
+pins are given below.
 
 ============  ======  ============  ===========  ============  ==========  ===========
 Pin           Corner  Net load      BUFx16f LVT  BUFx16f SLVT  BUFx24 LVT  BUFx24 SLVT
 ============  ======  ============  ===========  ============  ==========  ===========
-clk_core      SS      2.41-3.05 fF  9.5 ps       9.0 ps        11.6 ps     11.6 ps
-clk_cfg       SS      0.62-0.76 fF  7.7 ps       7.5 ps        10.2 ps     10.3 ps
-clk_core      FF      2.86-3.50 fF  5.6 ps       6.0 ps        7.2 ps      8.3 ps
-clk_cfg       FF      0.70-0.84 fF  4.5 ps       5.0 ps        6.1 ps      7.4 ps
+clk_core      SS      2.99-3.62 fF  9.9 ps       9.4 ps        12.0 ps     11.9 ps
+clk_cfg       SS      0.60-0.75 fF  7.7 ps       7.5 ps        10.2 ps     10.3 ps
+clk_core      FF      3.44-4.08 fF  5.8 ps       6.2 ps        7.3 ps      8.5 ps
+clk_cfg       FF      0.69-0.83 fF  4.5 ps       5.0 ps        6.1 ps      7.4 ps
 ============  ======  ============  ===========  ============  ==========  ===========
 
 The falling transitions are at most 0.1 ps faster and up to 2.5 ps slower.
@@ -293,11 +318,14 @@ FF        4.4 ps    46 ps
 ========  ========  ========
 
 All figures of this section come from ``make clock-pin-range`` on the final
-layout of run 2026-12-20 layout D and the parasitics that its sign-off
-extracted, in the sign-off timer with the kit's Liberty. Setup at SS and
-hold at SS and FF at the ends of the range are timed by ``make
-clock-pin-timing`` and recorded in the run record Clock pin transitions at
-layout D. The typical corner is not timed there.
+layout of run 2026-12-21 layout M and the parasitics that its sign-off
+extracted, in the sign-off timer with the kit's Liberty. The range came out
+as it did on layout D, release 1.0's, where it was first derived, because
+the lowest edge is clk_cfg's, whose net is the same short wire into one
+BUFx4. Setup at SS and hold at SS and FF at the ends of the range are timed
+by ``make clock-pin-timing``, which make signoff runs, and are given for
+layout M in the run record Release 2.1. The typical corner is not timed
+there.
 
 5.1.2 Hold margin
 ~~~~~~~~~~~~~~~~~
@@ -395,28 +423,35 @@ deeper tree would spend more of the 833 ps period on derates than the
 
 The skew aim follows from the same margin. The tree builder holds the skew
 of each tree to 20 ps, 2.4% of the period, which the filters' paths can
-absorb. Registers on port paths must lie within 5% of the period of the
-mean arrival at every corner (41.7 ps), which the sign-off checks, and the
-aim is 30 ps so that the port budgets keep their meaning. The macros are
-aimed two buffer delays ahead of the flops (section 5.1.5), and clk_cfg 24
-ps after clk_core (section 5.1). The aims and the arrivals of the released
-layout, layout H, are given below (``make clock-report``, final extraction,
-and the sign-off's figures).
+absorb, and the flops of clk_core are aimed to lie within that 20 ps at SS,
+the figure of release 1.3's tree (17.0 ps) with a few ps for the larger
+tree. Registers on port paths must lie within 5% of the period of the mean
+arrival at every corner (41.7 ps), which the sign-off checks. Since the port
+budgets count from the mean, every ps of that skew is taken from a port's
+setup or hold, and the aim is 12 ps, 1.4% of the period, which the port
+paths' +5 ps of setup and the hold repair's margin absorb. The insertion
+delay is aimed at about 265 ps at SS, eight levels of LVT buffers and the
+register gates, which keeps the derates' cost on the unshared levels near
+10 ps. The macros clock as section 5.1.5 sets them, and clk_cfg 24 ps after
+clk_core (section 5.1). The aims and the arrivals of layout M, release
+2.1's, with layout H's beside them, are given below (the sign-off's clock
+figures and scripts/clock_branches.tcl on its extraction).
 
-=====================================  ============  ===================
-Quantity                               Aim           Layout H
-=====================================  ============  ===================
-clk_core mean arrival at flops, SS     about 250 ps  243.9 ps
-clk_core flop spread, SS               none stated   35.7 ps
-Skew of each tree, builder             20 ps         within 20 ps
-Port register skew, sign-off           30 ps         19.0 ps
-Macros ahead of the flops' mean, SS    two buffers   28.4 ps
-clk_cfg after clk_core, SS             24 ps         23.0 ps
-=====================================  ============  ===================
+=====================================  ============  ============  ============
+Quantity                               Aim           Layout M      Layout H
+=====================================  ============  ============  ============
+clk_core mean arrival at flops, SS     about 265 ps  266.4 ps      244.0 ps
+clk_core flop spread, SS               20 ps         33.1 ps       35.7 ps
+Skew of each tree, builder             20 ps         within 20 ps  within 20 ps
+Port register skew, sign-off           12 ps         17.7 ps       19.0 ps
+clk_cfg after clk_core, SS             24 ps         19.2 ps       22.9 ps
+=====================================  ============  ============  ============
 
-The flop spread includes the delay of the register clock gates, whose
-branches arrive later than ungated ones, and the load that the moved macro
-gates put on the upper levels of the tree (run 2026-12-21 layouts G and H).
+Layout M misses the spread and port skew aims. Its spread lies in the
+branch above the macros: free registers on leaves that fed a macro gate
+before it left the tree arrive at 248.7 ps, and the window buffer's read
+register, behind its own gate, at 281.8 ps (runs/recovery_layout.rst,
+section 5).
 
 5.1.5 Macro clock
 ~~~~~~~~~~~~~~~~~
@@ -427,24 +462,67 @@ edge by the model's hold time of 50 ps, which its typical-only view gives at
 every corner, plus the 19 ps of hold uncertainty at the macros' clock pins
 (section 5.1.2). With the macro clocks balanced against the registers that
 write them, a register's clock-to-output and a short wire fall short of that,
-and every such bit needs hold cells.
+and every such bit needs hold cells. The macros must therefore clock ahead of
+those registers, and the part of the clock path that the two do not share
+costs the 5% derates on both sides.
 
-Each macro clock gate (the rclk and wclk gates inside rfu_sram_64x64) is
-therefore moved two buffers up its clock tree once the tree is built. The gate
-is moved onto the net that feeds its leaf buffer, twice, and a leaf buffer
-left without loads is removed. The macros then clock about two buffer delays
-ahead of the registers that write them, which adds that much to the hold of
-their input pins. The macro input pins took 922 hold cells on layout F (run
-2026-12-21 grade trial), and with the move 467 on layout H, the released
-layout (run 2026-12-21 layouts G and H). Layout G, whose placement and tree
-differed, took 45, so the count moves with the placement.
+The tree is built with the macro clock gates (the rclk and wclk gates inside
+rfu_sram_64x64) among its sinks. Each gate then leaves its leaf net for a
+chain of BUFx2 buffers that starts on the lowest net of the tree that every
+register driving its port shares, above any register clock gate, so that
+the macro and its writers share the path above that net (design review
+DR-29). For the write ports these are the window buffer's write registers,
+which share the tree down to its third level, and for the read ports the
+read scheduler's address registers, which share only the second. The
+chain's first buffer stands beside the driver of that net, so that the net
+takes one input pin and no long wire, and the chain runs towards the gate.
 
-The same two buffer delays are taken from the setup into the macros' input
-pins, which has wide slack, and the enables of the moved gates are checked
-against the earlier clock. Read data also leaves the macros earlier. That
-adds to the setup of the paths into the read register and takes from their
-hold, which the macros' early clock-to-output of 148 ps (0.68 x 218 ps)
-covers.
+The chain sets the macro's arrival. It grows one buffer at a time, on the
+placement's estimated wires with both corners loaded, while the macro's
+input pins keep 6 ps of hold slack at FF over the constraints (the repair's
+margin up to global routing, section 5.1.2) and the read data keeps its
+setup margin of 57 ps at SS with 10 ps for the estimate (section 5.1.6). A
+single buffer that still clocks the macro too late for the hold of its input
+pins moves up the tree a net at a time. The derates on the unshared length
+are counted because the slacks are the timer's own. The setup margin into
+the macro pins, 25 ps with 10 ps for the estimate, bounds the move.
+
+5.1.6 Macro setup margin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' typical-only view also times setup at SS as at typical. Its
+setup time of 50 ps scales with the corner as the hold time does (section
+5.1.2), and its clock-to-output of 218 ps is derated late by 1.10 in the
+constraints, as the sign-off requires for a view with a typical corner
+only. The figures below, in ps at SS, give the slack that each class of path
+needs beyond the sign-off's own, on top of the 28 ps of setup uncertainty.
+
+====================================  ======  ======  =========================================
+Part                                  Model   SS      Basis
+====================================  ======  ======  =========================================
+Setup time                            50      68      50 x 1.36, the widest gate delay ratio
+Setup time, slew and variation        0       7       10% of the setup time at the corner
+Paths into the macros' input pins     50      75      margin 25 ps
+Clock-to-output                       240     296     218 x 1.10 in the model, 218 x 1.36 at SS
+Paths from the macros' outputs        240     296     margin 57 ps (56.7, rounded up)
+====================================  ======  ======  =========================================
+
+The sign-off reports the worst path of each end point alone. The end points
+that a macro's read data reaches in one cycle (the 320 read data registers
+of the window buffer) are therefore listed from the netlist, and each is
+held to the 57 ps by its worst slack, which bounds the slack of its paths
+from the macros. ``make check-setup-margin``, which make signoff runs, reads
+both margins from the sign-off's setup slack of every end point at SS, in
+both modes. The check fails on a copy of a sign-off run in which one read
+data register's slack is set to 30 ps (``make checks-faulty``).
+
+On release 2.0's layout H (make signoff on a clean clone of tag v2.0, run
+2026-12-21 recovery baseline) the paths into the macro pins kept +104.3 ps
+(wmask_in[0] of g_slice[2].u_sram_odd) and the read data +217.6 ps, so no
+release so far has had a shortfall. The recovery of release 2.1 times the
+macros with both margins in its constraints, 53 ps of setup uncertainty at
+their clock pins and a late derate of 1.362 on their clock-to-output, so
+that it stops before either is spent.
 
 5.2 Resets
 ----------
@@ -516,7 +594,9 @@ brought FILTER_LANES = 4 to 59,438 cells and 14,535 registers at synthesis
 
 The grade's synthesis at 833 ps gives 60,768 cells and 14,540 registers
 (sign-off of run 2026-12-21 release 2.0), against 58,245 cells for release
-1.3's RTL at 943 ps, and its routed layout holds 67,011 cells.
+1.3's RTL at 943 ps, and its routed layout holds 67,011 cells. Release 2.1's
+gated RTL synthesizes to 61,611 cells with the same registers, and layout M
+holds 68,061 cells (sign-off of run 2026-12-21 release 2.1).
 
 FILTER_LANES = 4 is the smallest setting that meets both throughput targets
 (36 and 64 cycles per block), so it is the one used. Two and three lanes
@@ -631,9 +711,9 @@ six rows of cuts, so their M6 and M7 pads stay within the deck's width rules.
 ------------------
 
 Flip-flops and clock buffers are LVT, and SLVT is used only where repair needs
-it, within 28% of the cells. The macros' clock pins hang on the register tree,
-with their clock gates two buffers above the leaves that the tree was built
-with (section 5.1.5). Scan has eight chains: the clk_core registers form
+it, within 28% of the cells. The macros' clock gates split off the register
+tree behind chains of buffers, at the lowest net that the registers driving
+each macro port share (section 5.1.5). Scan has eight chains: the clk_core registers form
 chains 0 to 6 of 1,702 or 1,703 flip-flops, split by height, and the 2,621
 clk_cfg registers form chain 7. Flip-flops are swapped for scan flip-flops
 after the floorplan and stitched by location after global placement. Each
