@@ -227,10 +227,10 @@ last column names the run record that covers it.
    * - DR-30
      - moderate
      - The 160 crossing hold cells judged unneeded at nominal clock pin transitions sit on ends at +1 to +2 ps, and the clock pin range costs 1.8 to 2.0 ps, so an end left without its cell passes sign-off but fails the clock pin timing check.
-     - Crossings are repaired only from the eco stage on, once clk_cfg's root delays are set on extracted wires, with 2.0 ps more hold uncertainty for the worse end of the clock pin range. The tree stage no longer pads them on wires whose clock balance is up to 30 ps off.
-     - Clock pin timing and margin check of the final layout (release 2.1)
+     - Crossings are repaired from the eco stage on, once clk_cfg's root delays are set on extracted wires, with 2.0 ps more hold uncertainty for the worse end of the clock pin range. The tree stage's hold repair leaves them out, but its setup repair also pads hold without that exception, and padded 376 crossings on layout M, 176 of them on pins that meet the constraints without them. Covering the setup repair too is not in release 2.1.
+     - Clock pin timing (crossings +7.8 ps hold FF at the range's worse end) and hold cells by class of layout M (release 2.1)
    * - DR-31
      - minor
      - The plan required every gate's enable ORed with its domain's reset and every mutant of the changed lines caught, but the candidate registers have no reset value, so a mutant dropping the reset term changes no port.
      - Gates in front of registers without a reset value have no reset term; the one gate whose registers have a reset value ORs it in, and its mutant is caught. Mutants of the changed lines that no port can show are listed with their reason.
-     - ``make gating-mutants`` (74 mutants) and the four-state reset simulation (release 2.1)
+     - ``make gating-mutants`` (84 mutants, 66 caught, 18 listed survivors) and the four-state reset simulation (release 2.1)

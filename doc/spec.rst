@@ -227,10 +227,12 @@ only paths from clk_core to clk_cfg, the five status events of the table
 above, lose 24 ps of hold, and they have slack for it. The crossings took 956
 hold cells on layout F (run 2026-12-21 grade trial), and with the offset and
 the macro clock of section 5.1.5 they took 177 on layout H, release 2.0's
-layout (run 2026-12-21 layouts G and H). From release 2.1 on, the crossings
-are repaired only at the eco stage, once clk_cfg's root delays are set on
-extracted wires, with 2.0 ps more hold uncertainty for the clock pin
-transition range of section 5.1.1 (design review DR-30). The offset lies inside the block's trees. The skew allowance
+layout (run 2026-12-21 layouts G and H). From release 2.1 on, the hold
+repair leaves the crossings to the eco stage, once clk_cfg's root delays are
+set on extracted wires, which pads them with 2.0 ps more hold uncertainty
+for the clock pin transition range of section 5.1.1 (design review DR-30).
+The tree stage's setup repair still pads some of them (runs/
+release_2_1.rst, section 2.2). The offset lies inside the block's trees. The skew allowance
 between the two pins below and the inter-clock uncertainties that carry it are
 unchanged.
 

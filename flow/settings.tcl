@@ -212,10 +212,11 @@ set recover_size_guard  10
 
 # The clock pin transition range moves clk_core and clk_cfg apart by up to
 # 2.0 ps at FF (specification, section 5.1.1), which the crossings' hold
-# must cover. Their hold is repaired only from the eco stage on, once
-# clk_cfg's root delays are set on extracted wires: the tree stage set them
-# on estimated wires up to 30 ps off, and padded 160 crossings of layout H
-# that the extracted wires did not need.
+# must cover. The hold repair leaves them to the eco stage, once clk_cfg's
+# root delays are set on extracted wires: the tree stage set them on
+# estimated wires up to 30 ps off, and padded 160 crossings of layout H that
+# the extracted wires did not need. The tree stage's setup repair also pads
+# hold, without this exception (layout M).
 set crossing_pin_range 2.0
 
 #==============================================================================

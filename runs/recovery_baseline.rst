@@ -120,8 +120,30 @@ would give it its previous output, which changes the register's value.
 5. Hold cells
 =============
 
-See section 6 for the hold cells of layout H by class and by the stage that
-inserted each (``make added-cells``).
+The hold cells of layout H by the path that they pad, and the stage whose
+estimate inserted each, are given below (``make added-cells``). The tree
+and global route stages repair on estimated wires, the eco stage on the
+routed layout's extraction.
+
+.. code-block:: text
+
+   class                      cells  detail   cts  groute  eco
+   scan hop                     183       0   115      22   46
+   clk_core                      27       0    16       4    7
+   clk_core/clk_cfg crossing    177       0   176       0    1
+   macro pin                    467      36   310      62   59
+   port                         658       0   409     236   13
+   total                       1512      36  1026     324  126
+
+Each cell's padded pin was timed again on the final wires without the cells
+of its own and later stages. At the tree stage, 160 of the crossings' 176
+cells sit on pins that meet the constraints without them, against 5 of 115
+scan hops and 7 of 310 macro pins. That stage set clk_cfg's root delays on
+estimated wires, and the eco stage found them up to 30 ps off on the
+extracted ones (flow/eco.tcl), so the crossings were padded against a clock
+balance that the final layout does not have. The port class took 409 cells
+at the tree stage and 236 at global routing, for the inputs' minimum delay
+of 0 and 14 ps of hold uncertainty.
 
 6. Flop tree
 ============
@@ -178,12 +200,12 @@ macro setup margins, and no earlier release does by the same reading.
 The sources taken in release 2.1, each in runs/recovery_layout.rst:
 
 * the macros' write clocks, gated by the columns that each row covers
-  (13.55 mW of macro power);
-* the address generator's ungated registers (0.83 mW);
-* the clock tree, with the macro gates off the upper nets (DR-29);
-* the hold cells, judged where their need is (DR-30);
+  (13.55 mW of macro power)
+* the address generator's ungated registers (0.83 mW)
+* the clock tree, with the macro gates off the upper nets (DR-29)
+* the hold cells, judged where their need is (DR-30)
 * the SLVT cells that paths with slack do not need, and cells that can be
-  sized down (the recovery stage).
+  sized down (the recovery stage)
 
-Not taken: the reads of unneeded macros (section 4), and the busy datapath
-registers, whose gate was not estimated.
+The reads of unneeded macros (section 4) and the busy datapath registers,
+whose gate was not estimated, were not taken.

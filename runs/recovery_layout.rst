@@ -145,7 +145,7 @@ tried, the best figure and its cause as measured. Every layout that was
 signed off passed the sign-off at the grade's limits, so the release goes on
 from layout M.
 
-Standard-cell power, aim 21.0 mW, best 21.69 mW (layout M; 21.73 on L).
+Standard-cell power, aim 21.0 mW, best 21.69 mW (layout M, 21.73 on L).
 The address generator's gates took 0.46 mW off, the other gates 0.03 mW,
 the recovery stage's sizing and swaps 0.04 mW more than layout L's swaps
 alone, and the hold cells 0.11 mW. The macro clock chains added 0.33 mW,
@@ -154,12 +154,12 @@ grew. What remains is the busy datapath registers without a load
 condition (5.03 mW ungated), which no register gate can take without
 changing their value in idle cycles.
 
-Cell area, aim 11,000 um2, best 11,271.9 um2 (layout M; 11,335.1 on L). The
+Cell area, aim 11,000 um2, best 11,271.9 um2 (layout M, 11,335.1 on L). The
 recovery stage's sizing took 62.8 um2 off on M. Layout N, whose stage sized
 nothing, kept 58.5 um2 more. The hold cells (1,665) and the 97 chain
 buffers add to release 2.0's area.
 
-clk_core flop spread, aim 20 ps, best 32.9 ps (layout L; 33.1 on M), and
+clk_core flop spread, aim 20 ps, best 32.9 ps (layout L, 33.1 on M), and
 port register skew, aim 12 ps, best 17.7 ps (M). Taking the macro gates off
 the upper nets (layouts K to M) took 3 ps off the spread, against release
 2.0's 35.7 ps. The spread lies in the branch above the macros: the free
@@ -169,11 +169,17 @@ against a mean of 266.4 ps. Building the tree without the macro gates
 (layouts I and J) was not carried to a sign-off, since its buffer count
 varied from 850 to 1,106.
 
-Hold cells, aim 1,000, best 1,583 (layout N; 1,665 on M, the release). The
-crossings were left to the eco stage (DR-30), which pads them with the clock
-pin range's 2.0 ps, and layout M's eco stage added 246 cells. The input buses took 611 cells in chains of two and three
+Hold cells, aim 1,000, best 1,583 (layout N, 1,665 on M, the release). The
+macro clock split took the macro pins from 467 to 277 cells. The crossings
+were to be left to the eco stage (DR-30), which pads them with the clock pin
+range's 2.0 ps, and layout M's eco stage added 66 of them. Yet the tree
+stage added 376: the layout tool's setup repair there also pads hold (868
+cells in layout M's log, ahead of the hold repair's own 189), and only the
+hold repair ran with the crossing exception. 176 of those 376 sit on pins
+that meet the constraints on the final wires without them (runs/
+release_2_1.rst, section 2.2). The input buses took 611 cells in chains of two and three
 BUFx2 for the 20 to 30 ps that their paths need at FF. Layout N let the
-hold repair take the kit's hold buffers and saved 82 cells; it was not
+hold repair take the kit's hold buffers and saved 82 cells, and it was not
 kept (section 1). Delay buffers behind the input ports for all the loads
 of a bus were tried on layout M's tree stage and added none, because the
 repair already pads each input port at its pin.
