@@ -2,9 +2,9 @@
 .. recovery_baseline.rst : where release 2.0's power goes, and its margins
 .. ============================================================================
 
-=====================================================
+======================================================
 Run 2026-12-21 recovery baseline: release 2.0 measured
-=====================================================
+======================================================
 
 1. Run
 ======
