@@ -39,6 +39,17 @@ release's own runs (section 4).
    FAIL  record       15 of 16 items passed, 0 s
            fail power_mw: 61.612, recorded as 75.649 (within 1.51)
 
+With the views committed (commit cdd53f8), ``signoff run
+signoff/tukuche_rfu_1200.toml -j 8 --record`` on the same layout ended in
+SIGNOFF PASS (29 checks passed, 2,652 s), the rebuilt check passing 7 of 7,
+and wrote the figures of layout M to runs/signoff.csv (14 rows of
+tukuche_rfu_1200): power 61.6122 mW, setup +5.395 ps, hold +1.107 ps, cell
+area 11,271.9 um2, 61,611 synthesized cells.
+
+.. code-block:: text
+
+   SIGNOFF PASS tukuche_rfu_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 The own checks on the same layout and run (``make checks``, ``make
 check-hold-margin``, ``make check-setup-margin``, ``make clock-pin-timing``,
 ``make handoff`` with the abstract check and the parent pin access run, and
