@@ -294,3 +294,30 @@ are ideal and wires are estimated from placement.
      - 0
      - 11,335.1 cells
      - recovery_layout.rst
+   * - 2026-12-21 layout M
+     - GDS; sign-off run with the views committed, PASS (record run)
+     - +5.4 (sign-off)
+     - 0
+     - +1.1 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,271.9 cells
+     - recovery_layout.rst, release_2_1.rst
+   * - 2026-12-21 layout N
+     - GDS, not signed off; not kept
+     - +5.1 (layout tool)
+     - 0
+     - 0.0 (layout tool)
+     - 0
+     - 0
+     - 11,446.5 with taps
+     - recovery_layout.rst
+   * - 2026-12-21 release 2.1
+     - make signoff from a clean clone of tag v2.1, PASS with every own check; release run, PASS with the record check
+     - +5.4 (sign-off)
+     - 0
+     - +1.1 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,271.9 cells
+     - release_2_1.rst

@@ -258,4 +258,51 @@ the sign-off picks at the mean clock arrival of the new tree.
 4. Runs of the release
 ======================
 
-To be written when the runs of the release have finished.
+The release is tagged v2.1 on commit 6137ddf, which holds this record in the
+form that it had before this section was written. Two clean clones of the
+tag were made, with their build folders empty, and ran side by side.
+
+``make signoff SIGNOFF_FLAGS=--record`` on the first clone built the whole
+layout and the views and ran the sign-off command, the mutants of the
+changed lines and every own check in one go, in 4,119 s. It ended in
+SIGNOFF PASS (29 checks passed), every own check passed, and the figures
+that it wrote left runs/signoff.csv unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS tukuche_rfu_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   gating mutants: 84, caught 66, listed survivors 18, unexpected 0
+   CHECK slvt_share_pct 3.11 28.00 PASS
+   CHECK window_read_depth 3 3 PASS
+   CHECK route_overflow 0 0 PASS
+   CHECK read_bus_length_ratio 1.071 1.30 PASS
+   CHECK reset_x_rtl 0 0 PASS
+   CHECK reset_x_netlist 0 0 PASS
+   CHECK scan_shift 0 0 PASS
+   CHECK abstract_mismatches 0 0 PASS
+   CHECK pin_access_faults 0 0 PASS
+   CHECK clock_pin_failing_endpoints 0 0 PASS
+   CHECK hold_margin_shortfalls 0 0 PASS
+   CHECK setup_margin_shortfalls 0 0 PASS
+
+On the second clone, ``make handoff power-sources`` built the layout and
+the views, and ``signoff run signoff/tukuche_rfu_1200.toml --release -j 6``
+then ended in SIGNOFF PASS with the record check passed, in 3,932 s
+(excerpt).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  equiv        6 of 6 items passed, 499 s
+   PASS  slack        36 of 36 items passed, 954 s
+   PASS  power        4 of 4 items passed, 2096 s
+   PASS  gatesim      24 of 24 items passed, 2694 s
+   PASS  ir           2 of 2 items passed, 2698 s
+   PASS  drc          3 of 3 items passed, 2922 s
+   PASS  mutants      2 of 2 items passed, 3011 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tukuche_rfu_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run`` with an empty HOME, on a clean clone) passed on commit
+798a01f, whose RTL, constraints and flow the tag holds, in 681 s.
