@@ -30,7 +30,7 @@ RTL       := $(foreach file,$(RTL_NAMES),$(if $(wildcard rtl/$(file)),rtl/$(file
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/tukuche_rfu_func.sdc \
                constraints/tukuche_rfu_flow.sdc
 
-.PHONY: all ci ci-rtl ci-layout crossing-report clock-pin-timing clock-pin-range pictures added-cells handoff cases model-check signoff power-sources power-sources-update synth floorplan scan pdn place stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
+.PHONY: all ci ci-rtl ci-layout crossing-report clock-pin-timing clock-pin-range pictures added-cells handoff cases model-check signoff power-sources power-sources-update synth floorplan scan pdn place spares stitch detail ci-flow check-floorplan timing-modes clean-flow FORCE
 all: detail
 
 include tools/tools.mk
@@ -70,7 +70,7 @@ synth: $(BUILD)/synth/done
 # Layout stages
 #==============================================================================
 
-STAGES := floorplan scan pdn place stitch detail cts groute route eco recover final
+STAGES := floorplan scan pdn place spares stitch detail cts groute route eco recover final
 
 floorplan_script := flow/floorplan.tcl
 floorplan_from   := synth
@@ -81,8 +81,10 @@ pdn_script       := flow/pdn.tcl
 pdn_from         := scan
 place_script     := flow/global_place.tcl
 place_from       := pdn
+spares_script    := flow/spares.tcl
+spares_from      := place
 stitch_script    := flow/scan_stitch.tcl
-stitch_from      := place
+stitch_from      := spares
 detail_script    := flow/detail_place.tcl
 detail_from      := stitch
 cts_script       := flow/cts.tcl

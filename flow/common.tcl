@@ -60,16 +60,19 @@ proc read_constraints {} {
     set_dont_use $::dont_use_common
 }
 
-# Hold repair within each clock. The crossings between clk_core and clk_cfg
-# wait for the eco stage (flow settings, crossing_pin_range).
-proc repair_hold_within_clocks {margin options} {
+# The crossings between clk_core and clk_cfg wait for the eco stage (flow
+# settings, crossing_pin_range) in every repair that may pad hold. The
+# setup repair pads hold as well, and padded 376 crossings at the tree
+# stage of layout M, 176 of which the final wires did not need.
+proc crossings_left_to_eco {body} {
     set core [get_clocks clk_core]
     set cfg  [get_clocks clk_cfg]
     set_false_path -hold -from $core -to $cfg
     set_false_path -hold -from $cfg -to $core
-    repair_timing -hold -hold_margin $margin {*}$options
+    set failed [catch {uplevel 1 $body} message options]
     unset_path_exceptions -hold -from $core -to $cfg
     unset_path_exceptions -hold -from $cfg -to $core
+    return -options $options $message
 }
 
 # Every endpoint constrained, every register clocked, every port timed. Until
@@ -203,6 +206,37 @@ proc check_supplies {} {
     if {[llength $open]} {
         error "[llength $open] supply pins are unconnected, first [lindex $open 0]"
     }
+}
+
+#==============================================================================
+# Clock domains
+#==============================================================================
+
+# The port behind a clock pin, found through clock gates, buffers and
+# inverters
+proc clock_port {net} {
+    set start [$net getId]
+    if {[info exists ::clock_of($start)]} { return $::clock_of($start) }
+    set port ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            set port [[lindex $bterms 0] getName]
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+        }
+        if {$driver eq ""} break
+        set next "NULL"
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[[$iterm getMTerm] getName] in {CLK A}} { set next [$iterm getNet] }
+        }
+        set net $next
+    }
+    set ::clock_of($start) $port
+    return $port
 }
 
 #==============================================================================

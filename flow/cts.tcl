@@ -19,16 +19,17 @@ estimate_parasitics -placement
 # Clock trees
 #==============================================================================
 
-# The tree is built with the macros' clock gates among its sinks, as in
-# release 1.3, and the gates leave it below, once it is built. Built without
-# them, the clk_core tree took 1,106 buffers in ten levels on layout I and
-# 850 in nine on layout J, against 766 in eight on layout H with them, so
-# the builder's count moves with small changes and neither way was shown
-# to be smaller.
+# The tree is built for the registers alone, balanced on their own sinks,
+# and each macro clock gate joins it afterwards through a chain of its own.
+# With the gates among the sinks (layout M), the leaves that lost their gate
+# arrived early and the flop spread was 33.1 ps.
 set block [ord::get_db_block]
 set macro_gates {}
 foreach inst [$block getInsts] {
-    if {[string match $macro_gate_pattern [$inst getName]]} { lappend macro_gates $inst }
+    if {[string match $macro_gate_pattern [$inst getName]]} {
+        lappend macro_gates $inst
+        [$inst findITerm CLK] disconnect
+    }
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -45,10 +46,11 @@ estimate_parasitics -placement
 # registers that drive its input pins and its gate's enable meet, above
 # every register clock gate, so that both share the path above that net.
 # A buffer chain from that net sets the macro's arrival: it grows while the
-# macro input pins keep the hold slack that they need at FF and the read
-# data keeps its setup margin at SS. Where a single buffer still clocks the
-# macro too late for the hold of its input pins, it moves up the tree a net
-# at a time.
+# macro input pins miss their setup aim at SS, and only while their hold at
+# FF and the read data's setup at SS keep room for another buffer, so that
+# each chain is as short as the margins allow. Where a single buffer still
+# clocks the macro too late for the hold of its input pins, it moves up the
+# tree a net at a time.
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -129,19 +131,9 @@ foreach gate $macro_gates {
     if {![llength $shared]} { error "the writers of [$macro getName] share no net of the tree" }
     set split [lindex $shared 0]
 
-    # The gate leaves its leaf net, and a leaf buffer left without loads
-    # goes. The chain's first buffer stands beside the driver of the split
-    # net, so that the net takes one input pin and no long wire, and the
-    # chain runs from there to the gate.
-    set leaf [[$gate findITerm CLK] getNet]
-    [$gate findITerm CLK] disconnect
-    if {[llength [$leaf getITerms]] == 1} {
-        set driver [tree_driver $leaf]
-        if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $leaf
-        }
-    }
+    # The chain's first buffer stands beside the driver of the split net, so
+    # that the net takes one input pin and no long wire, and the chain runs
+    # from there to the gate.
     set net $split
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "[$gate getName]_clock0"]
     $buffer setLocation {*}[[tree_driver $split] getLocation]
@@ -204,7 +196,7 @@ for {set step 0} {$step < $macro_clock_chain_limit && [llength $growing]} {incr 
 
         set room [expr {$hold - $macro_hold_aim >= $macro_clock_step_fast &&
                         $setup_out - $macro_output_aim >= $macro_clock_step_slow}]
-        if {!$room && $setup_in >= $macro_input_aim} continue
+        if {$setup_in >= $macro_input_aim || !$room} continue
         set last [$block findInst "[$gate getName]_clock[expr {$length - 1}]"]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "[$gate getName]_clock$length"]
         lassign [$last getLocation] x0 y0
@@ -407,9 +399,11 @@ estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_hold_within_clocks $hold_margin $hold_repair_options
+crossings_left_to_eco {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+}
 
 detailed_placement
 check_placement -verbose -report_file_name $stage_out/reports/placement.rpt

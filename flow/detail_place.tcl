@@ -31,7 +31,9 @@ estimate_parasitics -placement
 
 # Clocks are still ideal, so only setup is repaired here; hold follows the
 # clock tree.
-repair_timing -setup -setup_margin $setup_margin
+crossings_left_to_eco {
+    repair_timing -setup -setup_margin $setup_margin
+}
 
 detailed_placement
 check_placement -verbose -report_file_name $stage_out/reports/placement.rpt

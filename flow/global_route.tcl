@@ -33,9 +33,11 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_hold_within_clocks $hold_margin $hold_repair_options
+crossings_left_to_eco {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+}
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_out/reports/congestion_repair.rpt

@@ -23,17 +23,98 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 }
 
 #==============================================================================
-# Macro setup margins
+# Setup by end class
+#==============================================================================
+
+# Data pins of the registers by class, and the macros' input pins
+set control_flops {}
+set classes {control {} datapath {} macro {}}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {rclk wclk}} {
+                dict lappend classes macro [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        continue
+    }
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
+    set class datapath
+    foreach pattern $control_registers {
+        if {[string match $pattern [$inst getName]]} { set class control }
+    }
+    if {$class eq "control"} { lappend control_flops $inst }
+    dict lappend classes $class [$inst getName]/D
+}
+
+# Worst setup slack of each class, with its end point. Pins are found by
+# name each time, since resizing replaces them.
+proc class_slacks {} {
+    set result {}
+    dict for {class names} $::classes {
+        set worst 1e9
+        set end ""
+        foreach name $names {
+            set slack [get_property [get_pins $name] slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+                set end $name
+            }
+        }
+        dict set result $class [list $worst $end]
+    }
+    return $result
+}
+
+# Worst setup slack of a register's data, scan and enable pins
+proc worst_input_slack {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    return $worst
+}
+
+set class_channel [open $stage_out/reports/recover_classes.rpt w]
+puts $class_channel [format "%-8s %-9s %7s %9s  %s" step class ends worst_ps end]
+proc report_classes {label} {
+    dict for {class entry} [class_slacks] {
+        lassign $entry worst end
+        puts $::class_channel [format "%-8s %-9s %7d %9.1f  %s" $label $class \
+            [llength [dict get $::classes $class]] $worst $end]
+    }
+}
+report_classes before
+
+#==============================================================================
+# Macro setup margins and the ECO reserve
 #==============================================================================
 
 # The macros' typical-only view times setup and clock-to-output at SS as at
 # typical. While this stage recovers, their input pins carry the setup
 # margin as uncertainty and their clock-to-output the slow corner's delay,
 # so that every stop below holds the margins of the specification, section
-# 5.1.6.
+# 5.1.6. A control register carries the reserve as uncertainty in the same
+# way, cut to the slack that it had over the floor before the stage.
+set reserve {}
+foreach inst $control_flops {
+    set slack [worst_input_slack $inst]
+    if {$slack eq ""} continue
+    set extra [expr {max(0.0, min($reserve_setup - $recover_setup_floor, $slack - $recover_setup_floor))}]
+    if {$extra <= 0} continue
+    dict lappend reserve [expr {floor($extra * 2) / 2}] [$inst getName]/CLK
+}
+puts "eco reserve: [llength $control_flops] control registers, [tcl::mathop::+ 0 {*}[lmap {extra pins} $reserve { llength $pins }]] with uncertainty added"
+
 proc margin_constraints {} {
     set_clock_uncertainty -setup [expr {28 + $::macro_input_margin}] [get_pins {*u_macro/rclk *u_macro/wclk}]
     set_timing_derate -late -cell_delay $::macro_late_derate [get_lib_cells */$::macro_master]
+    dict for {extra names} $::reserve {
+        set_clock_uncertainty -setup [expr {28 + $extra}] [get_pins $names]
+    }
 }
 margin_constraints
 
@@ -193,6 +274,12 @@ while {[llength $queue]} {
     set queue [concat [list [lrange $batch 0 [expr {$half - 1}]] [lrange $batch $half end]] $queue]
 }
 puts "threshold voltage: [llength $candidates] SLVT cells tried, $swapped to LVT, $returned kept"
+
+# The base's fill follows the final cells, so that a metal-only round, which
+# leaves every filler in place, compares equal with it.
+remove_fillers
+filler_placement $filler_cells
+connect_supplies
 dict set stage_figures recover_slvt_tried [llength $candidates]
 dict set stage_figures recover_slvt_to_lvt $swapped
 report_line "vt"
@@ -216,11 +303,16 @@ check_supplies
 # The constraints are read again for the report, without the stage's
 # margins.
 save_stage
+dict for {extra names} $reserve {
+    unset_clock_uncertainty -setup [get_pins $names]
+}
 read_constraints
 if {$rerouted} {
     read_spef $stage_out/extract/$design.spef
 } else {
     load_wires
 }
+report_classes after
+close $class_channel
 check_constraints
 report_stage recover

@@ -14,33 +14,6 @@ set block [ord::get_db_block]
 # Clock domains
 #==============================================================================
 
-# The port behind a clock pin, found through clock gates, buffers and
-# inverters
-proc clock_port {net} {
-    set start [$net getId]
-    if {[info exists ::clock_of($start)]} { return $::clock_of($start) }
-    set port ""
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} {
-            set port [[lindex $bterms 0] getName]
-            break
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
-        }
-        if {$driver eq ""} break
-        set next "NULL"
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[[$iterm getMTerm] getName] in {CLK A}} { set next [$iterm getNet] }
-        }
-        set net $next
-    }
-    set ::clock_of($start) $port
-    return $port
-}
-
 # Registers that may be the first stage of a synchronizer: named so, or
 # loaded straight from a port or from a register of the other clock
 proc first_stage {inst clock} {

@@ -212,12 +212,54 @@ set recover_size_guard  10
 
 # The clock pin transition range moves clk_core and clk_cfg apart by up to
 # 2.0 ps at FF (specification, section 5.1.1), which the crossings' hold
-# must cover. The hold repair leaves them to the eco stage, once clk_cfg's
-# root delays are set on extracted wires: the tree stage set them on
-# estimated wires up to 30 ps off, and padded 160 crossings of layout H that
-# the extracted wires did not need. The tree stage's setup repair also pads
-# hold, without this exception (layout M).
+# must cover. Every repair before the eco stage leaves them to it, once
+# clk_cfg's root delays are set on extracted wires: the tree stage set them
+# on estimated wires up to 30 ps off, and padded 160 crossings of layout H
+# that the extracted wires did not need.
 set crossing_pin_range 2.0
+
+# ECO reserve: the recovery keeps reserve_setup ps of setup at SS on paths
+# that end at the control registers, or the slack that such a path had
+# before the stage where that is less (specification, section 5.1.7). The
+# control registers are the configuration and status registers, the read
+# scheduling state, and every register with a reset value, which holds the
+# command link's state and the units' state machines.
+set reserve_setup     20
+set control_registers {
+    u_cfg_regs.*
+    u_rd_sched.*
+    *$_SDFF*
+}
+
+#==============================================================================
+# Spare cells
+#==============================================================================
+
+# One group of spares on a grid of about spare_pitch um over the rows, so
+# that every standard cell lies within spare_reach um of a group
+# (specification, section 5.1.7). The tree builder clocks the flop, and the
+# scan stitching puts it on a chain of its clock.
+set spare_pitch      20.0
+set spare_reach      15.0
+set spare_cfg_radius 10.0
+set spare_tie_high   TIEHIx1_ASAP7_75t_L
+set spare_tie_low    TIELOx1_ASAP7_75t_L
+set spare_cells {
+    flop     SDFHx1_ASAP7_75t_L
+    inv0     INVx1_ASAP7_75t_L
+    inv1     INVx1_ASAP7_75t_L
+    nand0    NAND2xp5_ASAP7_75t_L
+    nand1    NAND2xp5_ASAP7_75t_L
+    nor0     NOR2xp33_ASAP7_75t_L
+    nor1     NOR2xp33_ASAP7_75t_L
+    aoi22    AOI22xp5_ASAP7_75t_L
+    oai22    OAI22xp5_ASAP7_75t_L
+    xor      XOR2xp5_ASAP7_75t_L
+    select   AO22x1_ASAP7_75t_L
+    buffer   BUFx4_ASAP7_75t_L
+    delay0   HB2xp67_ASAP7_75t_L
+    delay1   HB4xp67_ASAP7_75t_L
+}
 
 #==============================================================================
 # Clock tree
