@@ -184,13 +184,16 @@ set hold_stop  [expr {min($eco_hold_margin, $hold_before)}]
 # by the open extractor as the sign-off extracts: the layout tool's own
 # extraction read setup 8 ps worse than it on layout L's unchanged routes.
 # Should setup fall under the floor or hold under its stop, as the new
-# routes of layout K did (-3.4 and -2.3 ps), a repair round follows.
+# routes of layout K did (-3.4 and -2.3 ps), a repair round follows. The
+# sizing's margin stays 1 ps under the opening slack, since the tool takes
+# the whole sizing back where the worst end starts under its margin (layout
+# O opened at 14.7 ps against 15 and kept none of 2,825 resized cells).
+set size_margin [expr {min($recover_setup_floor + $recover_size_guard, $setup_before - 1)}]
 remove_fillers
 set states [cell_states $block]
 set pins [net_pins $block]
 global_route -start_incremental
-repair_timing -recover_power $recover_paths_pct -setup_margin [expr {$recover_setup_floor + $recover_size_guard}] \
-    -skip_vt_swap
+repair_timing -recover_power $recover_paths_pct -setup_margin $size_margin -skip_vt_swap
 if {[worst_slack -min] < $hold_stop} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
