@@ -11,13 +11,13 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-STAGES = ["synth", "floorplan", "scan", "pdn", "place", "stitch", "detail",
+STAGES = ["synth", "floorplan", "scan", "pdn", "place", "spares", "stitch", "detail",
           "cts", "groute", "route", "eco", "recover", "final"]
 AFTER_PLACEMENT = STAGES[STAGES.index("detail") + 1:]
 BEFORE_PLACEMENT = STAGES[1:STAGES.index("detail") + 1]
 
 KINDS = ["clock tree", "clk_cfg root delay", "hold delay", "electrical repair",
-         "port buffer", "setup repair", "tie cell"]
+         "port buffer", "setup repair", "spare cell", "tie cell"]
 FILL_KINDS = ["tap", "filler", "decap"]
 
 HOLD_CLASSES = ["scan hop", "clk_core", "clk_core/clk_cfg crossing", "clk_cfg",
@@ -91,6 +91,8 @@ def fill_kind(master):
 
 def kind_of(name, master, stage):
     """Kind of a cell that a stage added, from the name that the tool gave it."""
+    if name.startswith("spares."):
+        return "spare cell"
     if master.startswith("TIE"):
         return "tie cell"
     prefix = re.sub(r"_?[0-9]+$", "", name)
