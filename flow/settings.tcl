@@ -220,7 +220,7 @@ set crossing_pin_range 2.0
 
 # ECO reserve: the recovery keeps reserve_setup ps of setup at SS on paths
 # that end at the control registers, or the slack that such a path had
-# before the stage where that is less (specification, section 5.1.7). The
+# before the stage where that is less (specification, section 8.7). The
 # control registers are the configuration and status registers, the read
 # scheduling state, and every register with a reset value, which holds the
 # command link's state and the units' state machines.
@@ -237,7 +237,7 @@ set control_registers {
 
 # One group of spares on a grid of about spare_pitch um over the rows, so
 # that every standard cell lies within spare_reach um of a group
-# (specification, section 5.1.7). The tree builder clocks the flop, and the
+# (specification, section 8.6). The tree builder clocks the flop, and the
 # scan stitching puts it on a chain of its clock.
 set spare_pitch      20.0
 set spare_reach      15.0

@@ -180,7 +180,7 @@ set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y [clock_port [[$inst findITerm CLK] getNet]] [[$inst findITerm SE] getNet]]
+    lappend flops [list $x $y [clock_port [[$inst findITerm CLK] getNet]]]
 }
 proc group_clock {x y} {
     set cfg 0
@@ -194,26 +194,13 @@ proc group_clock {x y} {
     expr {$cfg > $other ? $::scan_cfg_clock : "clk_core"}
 }
 
-# The flop's scan enable joins the net of the nearest register's, so that
-# it hangs on the branch of the scan enable tree that serves its place.
-proc nearest_enable {x y} {
-    set best 1e18
-    set net "NULL"
-    foreach flop $::flops {
-        lassign $flop fx fy clock enable
-        set distance [expr {hypot($fx - $x, $fy - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set net $enable
-        }
-    }
-    return $net
-}
-
 #==============================================================================
 # Cells, ties and clocks
 #==============================================================================
 
+# The flop's scan enable joins scan_en, whose buffer tree the placement
+# stage builds.
+set scan_enable [[$block findBTerm scan_en] getNet]
 set record [open $stage_out/reports/spares.txt w]
 set index 0
 set area 0.0
@@ -223,12 +210,13 @@ foreach group [lsort -integer -index 1 [lsort -integer -index 0 $groups]] {
     lassign $group x y orient
     set prefix [format "spares.g%02d" $index]
     set clock [group_clock [expr {$x + $group_width / 2}] $y]
-    set scan_enable [nearest_enable [expr {$x + $group_width / 2}] $y]
     if {$clock eq $scan_cfg_clock} { incr cfg_groups }
 
-    set high [odb::dbNet_create $block "$prefix.tie_high"]
-    set low  [odb::dbNet_create $block "$prefix.tie_low"]
-    puts $record "group $index $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock $prefix.tie_high $prefix.tie_low"
+    # Nets are named apart from the tie cells, since a netlist cannot give a
+    # wire and a cell one name.
+    set high [odb::dbNet_create $block "$prefix.high"]
+    set low  [odb::dbNet_create $block "$prefix.low"]
+    puts $record "group $index $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock $prefix.high $prefix.low"
 
     foreach {kind master} [concat [list tie_high $spare_tie_high tie_low $spare_tie_low] $spare_cells] {
         set cell [$db findMaster $master]
