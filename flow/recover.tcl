@@ -109,7 +109,14 @@ foreach inst $control_flops {
 }
 puts "eco reserve: [llength $control_flops] control registers, [tcl::mathop::+ 0 {*}[lmap {extra pins} $reserve { llength $pins }]] with uncertainty added"
 
+# scan_en's setup paths are false here. In the functional mode the
+# sign-off holds scan_en at 0 by case analysis, and the shift mode times
+# them at 100 MHz. The flow leaves scan_en free only so that shift paths get
+# hold repair, and on layout O its path into a macro read gate's test enable
+# (+14.7 ps) stood under the sizing's margin, so the layout tool took back
+# every resized cell.
 proc margin_constraints {} {
+    set_false_path -setup -from [get_ports scan_en]
     set_clock_uncertainty -setup [expr {28 + $::macro_input_margin}] [get_pins {*u_macro/rclk *u_macro/wclk}]
     set_timing_derate -late -cell_delay $::macro_late_derate [get_lib_cells */$::macro_master]
     dict for {extra names} $::reserve {
@@ -184,16 +191,13 @@ set hold_stop  [expr {min($eco_hold_margin, $hold_before)}]
 # by the open extractor as the sign-off extracts: the layout tool's own
 # extraction read setup 8 ps worse than it on layout L's unchanged routes.
 # Should setup fall under the floor or hold under its stop, as the new
-# routes of layout K did (-3.4 and -2.3 ps), a repair round follows. The
-# sizing's margin stays 1 ps under the opening slack, since the tool takes
-# the whole sizing back where the worst end starts under its margin (layout
-# O opened at 14.7 ps against 15 and kept none of 2,825 resized cells).
-set size_margin [expr {min($recover_setup_floor + $recover_size_guard, $setup_before - 1)}]
+# routes of layout K did (-3.4 and -2.3 ps), a repair round follows.
 remove_fillers
 set states [cell_states $block]
 set pins [net_pins $block]
 global_route -start_incremental
-repair_timing -recover_power $recover_paths_pct -setup_margin $size_margin -skip_vt_swap
+repair_timing -recover_power $recover_paths_pct -setup_margin [expr {$recover_setup_floor + $recover_size_guard}] \
+    -skip_vt_swap
 if {[worst_slack -min] < $hold_stop} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
