@@ -175,17 +175,17 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 #==============================================================================
 
 # GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the constraints
-# of both modes, the pin list and the scan chain list, each view in a
-# session of its own
+# of both modes, the pin list, the scan chain list and the spare list, each
+# view in a session of its own
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_VIEWS  := func shift SS FF
 HANDOFF_CHAINS := $(BUILD)/cts/reports/scan_chains.txt
 
 # Views that are committed in handoff/, which must be what this target writes
 HANDOFF_KEPT := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
-                $(DESIGN)_pins.txt $(DESIGN)_scan_chains.txt
+                $(DESIGN)_pins.txt $(DESIGN)_scan_chains.txt $(DESIGN)_spares.txt
 
-$(HANDOFF)/done: $(BUILD)/final/done flow/handoff.tcl $(PNR_MODEL_HOOK) $(FLOW_COMMON) constraints/$(DESIGN)_shift.sdc $(HANDOFF_CHAINS)
+$(HANDOFF)/done: $(BUILD)/final/done flow/handoff.tcl flow/spare_list.tcl $(PNR_MODEL_HOOK) $(FLOW_COMMON) constraints/$(DESIGN)_shift.sdc $(HANDOFF_CHAINS)
 	@echo "== handoff"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)/reports
@@ -194,6 +194,8 @@ $(HANDOFF)/done: $(BUILD)/final/done flow/handoff.tcl $(PNR_MODEL_HOOK) $(FLOW_C
 	    HANDOFF_VIEW=$$view HANDOFF_CHAINS=$(HANDOFF_CHAINS) HANDOFF_MODEL_HOOK=$(PNR_MODEL_HOOK) STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) \
 	        $(PNR) flow/handoff.tcl > $(@D)/$$view.log 2>&1 || { tail -30 $(@D)/$$view.log; exit 1; }; \
 	done
+	STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) $(PNR) flow/spare_list.tcl > $(@D)/spares.log 2>&1 || \
+	    { tail -30 $(@D)/spares.log; exit 1; }
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(@D)/
 	@rm -f $(@D)/$(DESIGN)_model.sdc
 	@touch $@

@@ -31,7 +31,7 @@ GROUTE_CHECK ?= $(PNR)
 # $(call check_run,name,limit,seconds) 'COMMAND', a single shell line
 check_run = python3 scripts/check_run.py --log $(CHECK_LOGS)/$(1).log --seconds $(3) $(1) $(2) --
 
-CHECK_TARGETS := check-slvt check-read-depth check-overflow check-read-bus check-reset-x check-scan-shift
+CHECK_TARGETS := check-slvt check-read-depth check-overflow check-read-bus check-spares check-reset-x check-scan-shift
 
 .PHONY: checks $(CHECK_TARGETS) check-reset-x-rtl check-reset-x-netlist checks-faulty check-abstract \
         check-pin-access check-hold-margin check-setup-margin
@@ -80,6 +80,14 @@ check-overflow: | $(CHECK_LOGS)
 check-read-bus: | $(CHECK_LOGS)
 	@$(call check_run,read_bus_length_ratio,1.30,1800) \
 	    'CHECK_DB=$(ROUTED_DEF) $(OPENROAD) scripts/check_read_bus.tcl'
+
+# The spare groups of the final layout against the spare stage's record
+SPARE_RECORD ?= $(BUILD)/spares/reports/spares.txt
+SPARE_DEF    ?= $(BUILD)/final/$(DESIGN).def
+
+check-spares: | $(CHECK_LOGS)
+	@$(call check_run,spare_faults,0,900) \
+	    'CHECK_DB=$(SPARE_DEF) SPARE_RECORD=$(SPARE_RECORD) $(OPENROAD) scripts/check_spares.tcl'
 
 #==============================================================================
 # Abstract
@@ -215,6 +223,14 @@ checks-faulty: $(filter $(LAYOUT_NETLIST),$(CHECK_NETLIST) $(SCAN_NETLIST))
 	CHECK_MUTATION=detour CHECK_DB=$(ROUTED_DEF) CHECK_OUT=$(CHECK_FAULTY)/detour.def \
 	    $(OPENROAD) scripts/check_mutate.tcl > $(CHECK_FAULTY)/detour.log 2>&1
 	$(call expect_failure,read_bus_length_ratio,check-read-bus ROUTED_DEF=$(CHECK_FAULTY)/detour.def)
+
+	CHECK_MUTATION=spares CHECK_DB=$(SPARE_DEF) CHECK_OUT=$(CHECK_FAULTY)/spares.def \
+	    $(OPENROAD) scripts/check_mutate.tcl > $(CHECK_FAULTY)/spares.log 2>&1
+	$(call expect_failure,spare_faults,check-spares SPARE_DEF=$(CHECK_FAULTY)/spares.def)
+	@grep -q '^fault: spares\.g00\.inv0 is INVx2_' $(CHECK_FAULTY)/spare_faults.out || \
+	    { echo "spare_faults missed the resized inverter"; exit 1; }
+	@grep -q '^fault: spares\.g00\.nand0/Y drives net ' $(CHECK_FAULTY)/spare_faults.out || \
+	    { echo "spare_faults missed the joined output"; exit 1; }
 
 	python3 scripts/check_mutate.py reset $(RESET_FILES) $(CHECK_FAULTY)/rtl
 	$(call expect_failure,reset_x_rtl,check-reset-x-rtl RESET_FILES=$(CHECK_FAULTY)/rtl/files.f)

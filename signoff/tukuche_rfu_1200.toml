@@ -85,3 +85,7 @@ built     = "$layout/handoff/tukuche_rfu_pins.txt"
 [[rebuilt]]
 committed = "handoff/tukuche_rfu_scan_chains.txt"
 built     = "$layout/handoff/tukuche_rfu_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/tukuche_rfu_spares.txt"
+built     = "$layout/handoff/tukuche_rfu_spares.txt"
