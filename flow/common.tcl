@@ -239,6 +239,41 @@ proc clock_port {net} {
     return $port
 }
 
+# Latency of every clk_core register's clock pin at the slow corner, in ps
+# by instance name, with the clocks propagated as behind the tree
+proc flop_latencies {} {
+    set built [info exists ::clock_tree_built]
+    set ::clock_tree_built 1
+    set found [dict get [::clock_arrival::sinks clk_core] slow]
+    if {!$built} { unset ::clock_tree_built }
+    set latencies {}
+    dict for {pin latency} $found {
+        dict set latencies [file dirname [get_full_name $pin]] $latency
+    }
+    return $latencies
+}
+
+# Registers behind a clock gate, through the buffers of its own branch
+proc gated_flops {gate} {
+    set flops {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
+                lappend flops [$inst getName]
+            }
+        }
+    }
+    return $flops
+}
+
 #==============================================================================
 # Reports
 #==============================================================================

@@ -66,13 +66,48 @@ puts [format "eco: clk_cfg arrives %.1f ps ahead of its aim, %d delays of %.1f p
     $lag [llength $delays] $delay_step $delay_change]
 
 #==============================================================================
+# Register clock gates
+#==============================================================================
+
+# The tree stage balances the gated branches on estimated wires. On the
+# extraction of layout O the window buffer's read register, 320 flops behind
+# one gate in the macro band's channels, arrived 12.7 ps after the mean of
+# clk_core's flops at SS (285.4 against 272.7 ps) and set the flop spread of
+# 31.4 ps, where the tree stage's estimate had it within 2 ps. A register
+# gate whose flops arrive more than clock_gate_lift ps after the mean moves
+# onto the input net of the tree buffer that drives it, and its two nets are
+# routed again in the round below.
+set latencies [flop_latencies]
+set flop_mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set lifts {}
+set gate_channel [open $stage_out/reports/gate_lift.rpt w]
+puts $gate_channel [format "clk_core flop mean %.1f ps at SS" $flop_mean]
+puts $gate_channel [format "%-52s %6s %9s %s" gate flops late_ps moved]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match $macro_gate_pattern [$inst getName]]} continue
+    set flops [lmap name [gated_flops $inst] { expr {[dict exists $latencies $name] ? [dict get $latencies $name] : [continue]} }]
+    if {![llength $flops]} continue
+    set late [expr {[tcl::mathop::+ {*}$flops] / [llength $flops] - $flop_mean}]
+    if {$late <= $clock_gate_lift} continue
+    set driver "NULL"
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set moved [expr {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]}]
+    if {$moved} { lappend lifts [list $inst [[$driver findITerm A] getNet]] }
+    puts $gate_channel [format "%-52s %6d %9.1f %s" [$inst getName] [llength $flops] $late [expr {$moved ? "yes" : "no"}]]
+}
+close $gate_channel
+dict set stage_figures eco_gates_lifted [llength $lifts]
+
+#==============================================================================
 # Repair round
 #==============================================================================
 
 # ECO_ROUND=1 asks for a round even where nothing fails
 set asked [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "1"}]
 set rounds 0
-if {$asked || $delay_change || $setup < $setup_margin || $hold < 0 ||
+if {$asked || $delay_change || [llength $lifts] || $setup < $setup_margin || $hold < 0 ||
     $slews + $caps + $fanouts > 0} {
     incr rounds
     remove_fillers
@@ -88,6 +123,12 @@ if {$asked || $delay_change || $setup < $setup_margin || $hold < 0 ||
     for {set added 0} {$added < $delay_change} {incr added} {
         insert_buffer -buffer_cell $clock_balance_buffer -net [[$cfg_port getNet] getName] \
             -buffer_name clk_cfg_delay -net_name clk_cfg_delay
+    }
+
+    foreach lift $lifts {
+        lassign $lift gate above
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $above
     }
 
     repair_design

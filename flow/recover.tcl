@@ -98,15 +98,26 @@ report_classes before
 # margin as uncertainty and their clock-to-output the slow corner's delay,
 # so that every stop below holds the margins of the specification, section
 # 5.1.6. A control register carries the reserve as uncertainty in the same
-# way, cut to the slack that it had over the floor before the stage.
-set reserve {}
-foreach inst $control_flops {
-    set slack [worst_input_slack $inst]
-    if {$slack eq ""} continue
-    set extra [expr {max(0.0, min($reserve_setup - $recover_setup_floor, $slack - $recover_setup_floor))}]
-    if {$extra <= 0} continue
-    dict lappend reserve [expr {floor($extra * 2) / 2}] [$inst getName]/CLK
+# way, cut to the slack that it had over the floor before the stage. The
+# sizing, which stops recover_size_guard ps above the floor, takes the
+# reserve cut to the slack over that stop, so that it leaves every control
+# register at its opening slack or above the reserve: given in full, the
+# reserve put control ends under the sizing's margin, and the layout tool
+# took the whole sizing back (layout Q, 28.7 ps at the worst control end).
+proc reserve_table {stop} {
+    set table {}
+    foreach inst $::control_flops {
+        set slack [worst_input_slack $inst]
+        if {$slack eq ""} continue
+        set extra [expr {max(0.0, min($::reserve_setup - $::recover_setup_floor, $slack - $stop))}]
+        if {$extra <= 0} continue
+        dict lappend table [expr {floor($extra * 2) / 2}] [$inst getName]/CLK
+    }
+    return $table
 }
+set reserve_final  [reserve_table $recover_setup_floor]
+set reserve_sizing [reserve_table [expr {$recover_setup_floor + $recover_size_guard}]]
+set reserve $reserve_final
 puts "eco reserve: [llength $control_flops] control registers, [tcl::mathop::+ 0 {*}[lmap {extra pins} $reserve { llength $pins }]] with uncertainty added"
 
 # scan_en's setup paths are false here. In the functional mode the
@@ -119,6 +130,9 @@ proc margin_constraints {} {
     set_false_path -setup -from [get_ports scan_en]
     set_clock_uncertainty -setup [expr {28 + $::macro_input_margin}] [get_pins {*u_macro/rclk *u_macro/wclk}]
     set_timing_derate -late -cell_delay $::macro_late_derate [get_lib_cells */$::macro_master]
+    dict for {extra names} $::reserve_final {
+        set_clock_uncertainty -setup 28 [get_pins $names]
+    }
     dict for {extra names} $::reserve {
         set_clock_uncertainty -setup [expr {28 + $extra}] [get_pins $names]
     }
@@ -196,8 +210,12 @@ remove_fillers
 set states [cell_states $block]
 set pins [net_pins $block]
 global_route -start_incremental
+set reserve $reserve_sizing
+margin_constraints
 repair_timing -recover_power $recover_paths_pct -setup_margin [expr {$recover_setup_floor + $recover_size_guard}] \
     -skip_vt_swap
+set reserve $reserve_final
+margin_constraints
 if {[worst_slack -min] < $hold_stop} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
@@ -251,6 +269,11 @@ foreach inst [$block getInsts] {
     if {[$master getType] ne "CORE" || [$master isFiller]} continue
     set name [$master getName]
     if {![string match *_ASAP7_75t_SL $name]} continue
+
+    # Clock gates keep the threshold that the tree was balanced with: on
+    # layout O the window buffer's read gate went to LVT here, late in a
+    # branch that already arrived 12.7 ps after the mean.
+    if {[string match ICG* $name]} continue
     regsub {_SL$} $name _L twin
     if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
     set slack [worst_through $inst]
@@ -310,7 +333,7 @@ check_supplies
 # The constraints are read again for the report, without the stage's
 # margins.
 save_stage
-dict for {extra names} $reserve {
+dict for {extra names} $reserve_final {
     unset_clock_uncertainty -setup [get_pins $names]
 }
 read_constraints

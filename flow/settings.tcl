@@ -286,6 +286,10 @@ set macro_hold_aim          6
 set macro_input_aim         35
 set macro_output_aim        67
 
+# A register gate whose flops arrive later than the mean by more than this
+# moves up the tree a net, about half a leaf buffer's delay at SS
+set clock_gate_lift 8
+
 # Widest net of the scan_en tree
 set scan_enable_fanout 64
 

@@ -180,7 +180,7 @@ set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y [clock_port [[$inst findITerm CLK] getNet]]]
+    lappend flops [list $x $y [clock_port [[$inst findITerm CLK] getNet]] [[$inst findITerm SE] getNet]]
 }
 proc group_clock {x y} {
     set cfg 0
@@ -194,13 +194,29 @@ proc group_clock {x y} {
     expr {$cfg > $other ? $::scan_cfg_clock : "clk_core"}
 }
 
+# The flop's scan enable joins the net of the nearest register's, on the
+# buffers that the timing-driven placement left on scan_en. Joined to the
+# port itself, the flops' far-apart loads made the placement stage rebuild
+# the enable tree, and the tree stage then added 3,061 cells against
+# 1,865 (layouts Q and O).
+proc nearest_enable {x y} {
+    set best 1e18
+    set net "NULL"
+    foreach flop $::flops {
+        lassign $flop fx fy clock enable
+        set distance [expr {hypot($fx - $x, $fy - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set net $enable
+        }
+    }
+    return $net
+}
+
 #==============================================================================
 # Cells, ties and clocks
 #==============================================================================
 
-# The flop's scan enable joins scan_en, whose buffer tree the placement
-# stage builds.
-set scan_enable [[$block findBTerm scan_en] getNet]
 set record [open $stage_out/reports/spares.txt w]
 set index 0
 set area 0.0
@@ -210,6 +226,7 @@ foreach group [lsort -integer -index 1 [lsort -integer -index 0 $groups]] {
     lassign $group x y orient
     set prefix [format "spares.g%02d" $index]
     set clock [group_clock [expr {$x + $group_width / 2}] $y]
+    set scan_enable [nearest_enable [expr {$x + $group_width / 2}] $y]
     if {$clock eq $scan_cfg_clock} { incr cfg_groups }
 
     # Nets are named apart from the tie cells, since a netlist cannot give a
