@@ -120,12 +120,27 @@ set reserve_sizing [reserve_table [expr {$recover_setup_floor + $recover_size_gu
 set reserve $reserve_final
 puts "eco reserve: [llength $control_flops] control registers, [tcl::mathop::+ 0 {*}[lmap {extra pins} $reserve { llength $pins }]] with uncertainty added"
 
-# scan_en's setup paths are false here. In the functional mode the
-# sign-off holds scan_en at 0 by case analysis, and the shift mode times
-# them at 100 MHz. The flow leaves scan_en free only so that shift paths get
-# hold repair, and on layout O its path into a macro read gate's test enable
-# (+14.7 ps) stood under the sizing's margin, so the layout tool took back
-# every resized cell.
+# scan_en's setup paths are false here, and its buffer tree stays as the
+# earlier stages built it. In the functional mode the sign-off holds scan_en
+# at 0 by case analysis, and the shift mode times it at 100 MHz. The flow
+# leaves scan_en free only so that shift paths get hold repair, and on
+# layout O its path into a macro read gate's test enable (+14.7 ps) stood
+# under the sizing's margin, so the layout tool took back every resized
+# cell. With the paths false and the tree free, layout R's sizing took the
+# tree's inverters down to -295 ps on the flow's constraints.
+set enable_tree {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        lappend enable_tree $inst
+        $inst setDoNotTouch 1
+        lappend nets [[$inst findITerm Y] getNet]
+    }
+}
 proc margin_constraints {} {
     set_false_path -setup -from [get_ports scan_en]
     set_clock_uncertainty -setup [expr {28 + $::macro_input_margin}] [get_pins {*u_macro/rclk *u_macro/wclk}]
@@ -268,7 +283,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$master isFiller]} continue
     set name [$master getName]
-    if {![string match *_ASAP7_75t_SL $name]} continue
+    if {![string match *_ASAP7_75t_SL $name] || [$inst isDoNotTouch]} continue
 
     # Clock gates keep the threshold that the tree was balanced with: on
     # layout O the window buffer's read gate went to LVT here, late in a
@@ -332,6 +347,7 @@ check_supplies
 
 # The constraints are read again for the report, without the stage's
 # margins.
+foreach inst $enable_tree { $inst setDoNotTouch 0 }
 save_stage
 dict for {extra names} $reserve_final {
     unset_clock_uncertainty -setup [get_pins $names]
