@@ -120,29 +120,32 @@ set reserve_sizing [reserve_table [expr {$recover_setup_floor + $recover_size_gu
 set reserve $reserve_final
 puts "eco reserve: [llength $control_flops] control registers, [tcl::mathop::+ 0 {*}[lmap {extra pins} $reserve { llength $pins }]] with uncertainty added"
 
-# scan_en's setup paths are false here, and its buffer tree stays as the
-# earlier stages built it. In the functional mode the sign-off holds scan_en
-# at 0 by case analysis, and the shift mode times it at 100 MHz. The flow
-# leaves scan_en free only so that shift paths get hold repair, and on
-# layout O its path into a macro read gate's test enable (+14.7 ps) stood
-# under the sizing's margin, so the layout tool took back every resized
-# cell. With the paths false and the tree free, layout R's sizing took the
-# tree's inverters down to -295 ps on the flow's constraints.
-set enable_tree {}
-set nets [list [[$block findBTerm scan_en] getNet]]
-while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        lappend enable_tree $inst
-        $inst setDoNotTouch 1
-        lappend nets [[$inst findITerm Y] getNet]
+# While the sizing runs, scan_en's setup paths are false and its buffer
+# tree stays as the earlier stages built it. In the functional mode the
+# sign-off holds scan_en at 0 by case analysis, and the shift mode times it
+# at 100 MHz. The flow leaves scan_en free only so that shift paths get hold
+# repair, and on layout O its path into a macro read gate's test enable
+# (+14.7 ps) stood under the sizing's margin, so the layout tool took back
+# every resized cell. With the paths false and the tree free, layout R's
+# sizing took the tree's inverters down to -295 ps on the flow's
+# constraints. The threshold swap times scan_en again.
+proc enable_tree {} {
+    set tree {}
+    set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+            lappend tree $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        }
     }
+    return $tree
 }
+
 proc margin_constraints {} {
-    set_false_path -setup -from [get_ports scan_en]
     set_clock_uncertainty -setup [expr {28 + $::macro_input_margin}] [get_pins {*u_macro/rclk *u_macro/wclk}]
     set_timing_derate -late -cell_delay $::macro_late_derate [get_lib_cells */$::macro_master]
     dict for {extra names} $::reserve_final {
@@ -227,8 +230,13 @@ set pins [net_pins $block]
 global_route -start_incremental
 set reserve $reserve_sizing
 margin_constraints
+set enable_tree [enable_tree]
+foreach inst $enable_tree { $inst setDoNotTouch 1 }
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -recover_power $recover_paths_pct -setup_margin [expr {$recover_setup_floor + $recover_size_guard}] \
     -skip_vt_swap
+unset_path_exceptions -setup -from [get_ports scan_en]
+foreach inst $enable_tree { $inst setDoNotTouch 0 }
 set reserve $reserve_final
 margin_constraints
 if {[worst_slack -min] < $hold_stop} {
@@ -347,7 +355,6 @@ check_supplies
 
 # The constraints are read again for the report, without the stage's
 # margins.
-foreach inst $enable_tree { $inst setDoNotTouch 0 }
 save_stage
 dict for {extra names} $reserve_final {
     unset_clock_uncertainty -setup [get_pins $names]
