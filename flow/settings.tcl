@@ -269,7 +269,12 @@ set spare_cells {
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster     24
-set clock_max_skew    20
+
+# The builder's skew bound. At 20 ps it left the flop spread at 21.4 ps on
+# layout S1's extracted wires, with the window buffer's read register late;
+# at 10 ps (layout S4, the same tree at 15 ps) the spread was 18.2 ps and the
+# insertion delay 244 ps against 271, for 196 more tree buffers.
+set clock_max_skew    10
 
 # The macros' clock gates, which split off the tree where their writers'
 # branches meet, behind a chain of buffers. The chain grows while the macro
