@@ -401,6 +401,9 @@ model-check:
 # ECO revision: patched copy, layout, views and checks
 include eco/eco.mk
 
+# Metal-only ECO trial on spare cells
+include eco/trial.mk
+
 #==============================================================================
 # Sign-off
 #==============================================================================

@@ -109,3 +109,67 @@ in its tag, v1.3. The patches have since been applied to rtl/, model/, tb/
 and tests/. The patch, the trials that decided the method, the changes and
 the figures against release 1.2 are recorded in the run record "Run
 2026-12-21 ECO: header byte 0 on layout E's wires".
+
+5. Metal-only trial
+===================
+
+The trial shows that a later change of function can be made on the final
+layout in metal alone, with the spare cell groups that the layout holds.
+``make metal-trial`` reads the final layout named by TRIAL_BASE
+(build/flow/final by default) and writes the patched layout, its
+parasitics and GDS to build/flow/trial. The patch changes no function.
+flow/metal_trial.tcl chooses every target by query, as listed below.
+
+===============  ===========================================================
+Target           Change
+===============  ===========================================================
+Inverter pairs   In each unit, the net from a register to a single load
+                 that keeps 80 ps of setup slack, with the shortest detour
+                 through the nearest group whose inverters are free. The
+                 three units whose nets lie farthest apart are taken, and
+                 the load moves behind inv0 and inv1. In the unit with the
+                 most setup slack, nand0 replaces inv1, with its B input
+                 left on the tie-high net.
+Hold delay       The data pin with the least hold slack at the fast corner
+                 among those with 100 ps of setup slack moves behind delay0
+                 of the nearest group (delay1 where delay0 is taken). Scan
+                 pins are left out.
+Spare flop       The data net nearest a free spare flop, on paths of the
+                 flop's own clock, with 100 ps of setup and 20 ps of hold
+                 slack at its driver. The flop's D leaves the tie-low net
+                 for it, and its output stays on the chain alone.
+===============  ===========================================================
+
+The stage clears dont_touch on the spares and tie nets that it uses, starts
+the global route incrementally, reconnects the pins, destroys the wires of
+each net whose pins changed, and routes those nets again. No placement
+command runs, so fillers and taps stay in place, and the stage fails where
+any instance's master, location or orientation differs from the base. The
+routed nets are then extracted as the routed stages are, and the GDS is
+merged as the final stage merges it.
+
+The stage's reports/ folder holds the following files.
+
+===================  =========================================================
+File                 Content
+===================  =========================================================
+targets.rpt          The chosen nets, pins and spare groups, with their slack
+patched_nets.txt     Every net whose pins changed, tie nets included
+cells.rpt            Instances whose master, place or orientation changed
+wires.rpt            Nets whose wiring differs from the base's DEF
+                     (scripts/trial_wires.py), which also fails on a changed
+                     component, pin or supply wire
+trial.rpt            The above, the clock arrival at every register and every
+                     slack class against the base's, the slack at the
+                     patch's own end points, and the wall time of each step
+===================  =========================================================
+
+trial.rpt is written by scripts/trial_report.py, which times both layouts
+with their own parasitics in the sign-off timer (scripts/trial_timing.tcl),
+in both modes and one corner a session. ``make trial-faulty`` shows the
+wiring comparison failing on a copy of the trial with one filler moved.
+``make trial-signoff`` runs the sign-off command on
+signoff/tukuche_rfu_1200_trial.toml, which includes the design's locked
+limits, judges the trial's DEF and GDS, and holds the base's cells, pins,
+pin order, outline and the M8, V8 and M9 layers in its [frozen] table.
+TRIAL_ONLY narrows the run to some checks or groups.
