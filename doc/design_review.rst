@@ -234,3 +234,52 @@ last column names the run record that covers it.
      - The plan required every gate's enable ORed with its domain's reset and every mutant of the changed lines caught, but the candidate registers have no reset value, so a mutant dropping the reset term changes no port.
      - Gates in front of registers without a reset value have no reset term; the one gate whose registers have a reset value ORs it in, and its mutant is caught. Mutants of the changed lines that no port can show are listed with their reason.
      - ``make gating-mutants`` (84 mutants, 66 caught, 18 listed survivors) and the four-state reset simulation (release 2.1)
+
+5. Review of the ECO-ready base at 1.2 GHz
+==========================================
+
+The plan of release 2.2 was read against the requirements, the plan's
+section on the ECO-ready base, release 2.1's records and flow, and the
+sign-off command's notes on ECOs and spares, and the five cases below were
+worked through it. Each was a fault of the plan. The last column names the
+run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-32
+     - serious
+     - The recovery leaves paths at +5.4 ps of setup at SS (u_addr_gen.acc_y[35]) and the write data into the macros at +1.1 ps of hold at FF. A metal-only fix can neither resize, swap a threshold nor add a cell, and a spare gate 15 um away costs 15 to 25 ps at SS with its detour, so a fix on such a path fails timing. The groups had no delay cell for a hold fix.
+     - The recovery keeps +20 ps of setup at SS on paths that end at the control registers, or their slack before the stage where less (specification, section 8.7), and each group holds two hold delay cells (section 8.6).
+     - Setup slack by end class of the final layout; the metal-only trial's delay cell
+   * - DR-33
+     - serious
+     - The ECO rounds remove and replace fill. The base's fill was placed before the recovery swapped about 4,900 cells from SLVT to LVT, so a refill beside them differs from the base, and the frozen base-layer comparison, which counts fill, fails on any metal-only round.
+     - The recovery refills after the threshold swap, and a metal-only round leaves every filler and tap in place.
+     - The metal-only trial's frozen base layers
+   * - DR-34
+     - moderate
+     - The trial planned a spare buffer pair, though a group holds one buffer, and the frozen base-layer comparison counts cells, places and fill but not wiring, so the wiring of other nets was never measured, while the router is known to move neighbours and clock trunks. No spare flip-flop or multi-input gate was used.
+     - The trial uses an inverter pair, a NAND2 as an inverter, a delay cell and a spare flip-flop's data input, holds M8 and M9 as frozen layers, and reports the nets changed beyond the patch and the clock arrivals against the base.
+     - The metal-only trial's run record
+   * - DR-35
+     - moderate
+     - With every spare flip-flop on clk_core, a fix in the configuration registers would put a clk_cfg register into a clk_core chain, which the floorplan check reports as a fault, or need crossing logic that no group holds.
+     - Groups over the configuration registers take a clk_cfg flip-flop, clocked from clk_cfg leaves and stitched into the clk_cfg chain (8 of 68 groups).
+     - Scan chain check and scan shift through every chain on the final layout
+   * - DR-36
+     - moderate
+     - The spare flip-flops join the chains, and each scan hop inverts, so chain lengths and output polarities change, while the plan told the decoder that it swaps only the netlist, parasitics and timing views. A shift test built from release 2.1's list unloads at the wrong length and polarity.
+     - The scan chain list and both SDCs are named among the changed views, and the integration notes give the new chain lengths and polarities.
+     - Rebuilt views, scan shift and the integration notes
+
+The hold cell aim of 1,000 had no basis in release 2.1's sources: 176
+crossing cells were found unneeded, and the 661 port cells pad input buses
+that need 20 to 30 ps at FF. The aim is at most 1,500 hold cells, with no
+cell on an end that meets its margins without it.

@@ -12,16 +12,16 @@ Tukuche-RFU integration notes
 Tukuche-RFU is delivered as a hard block for the decoder's top level, one
 instance for each inter-prediction pipe. It is flat on ASAP7, 208.98 x
 139.32 um, with its pins on the north and west edges, and is timed at
-1.2 GHz (833 ps) at SS (0.63 V, 100 C). It is delivered as release 2.1,
-release 2.0's 1.2 GHz part of release 1.3's function with its power and
-area recovered, in the same outline with the same pins, straps, abstract
-LEF and pin list. Release 1.3 remains the 1.06 GHz (943 ps) part, built
-from tag v1.3 with its own views; section 10 gives what the decoder changes
-between 1.3 and 2.0, and section 11 between 2.0 and 2.1. The figures below
-are from release 2.1, whose layout is run 2026-12-21 layout M, signed off
-with the hold margin of section 3.4 and the macro setup margins of the
-specification, section 5.1.6, with 68,061 placed cells (runs/
-release_2_1.rst).
+1.2 GHz (833 ps) at SS (0.63 V, 100 C). It is delivered as release 2.2,
+release 2.1's part with 68 groups of spare cells designed into its layout
+for the decoder's metal-only ECOs (section 13), in the same outline with
+the same pins, straps, abstract LEF and pin list. Release 1.3 remains the
+1.06 GHz (943 ps) part, built from tag v1.3 with its own views. Sections
+10, 11 and 12 give what the decoder changes between 1.3 and 2.0, 2.0 and
+2.1, and 2.1 and 2.2. The figures below are from release 2.2, whose layout
+is run 2026-12-21 layout S4, signed off with the hold margin of section 3.4
+and the macro setup margins of the specification, section 5.1.6, with
+69,045 placed cells, 1,088 of them spares (runs/release_2_2.rst).
 
 2. Views
 ========
@@ -52,10 +52,11 @@ SDC, func           tukuche_rfu_func.sdc             func constraints, every val
 SDC, shift          tukuche_rfu_shift.sdc            shift constraints, every value resolved
 Pin list            tukuche_rfu_pins.txt             final database
 Scan chain list     tukuche_rfu_scan_chains.txt      final netlist, against the stitching record
+Spare list          tukuche_rfu_spares.txt           final database
 ==================  ===============================  ==========================================
 
-The abstract LEF, both Liberty views, both SDC files, the pin list and the
-scan chain list are also committed in handoff/, each opening with a line
+The abstract LEF, both Liberty views, both SDC files, the pin list, the
+scan chain list and the spare list are also committed in handoff/, each opening with a line
 that names its generator. The sign-off configuration lists them, so a
 sign-off run fails when a committed view differs from the one that make
 handoff writes. The GDS, the netlist and the SPEF are built only.
@@ -112,9 +113,9 @@ covered by the tolerance, so it is reported.
 The layout tool's timer shortens the early delay of a gate whose inputs are
 driven by one net, as if they switched together, and the sign-off timer
 does not. The models are therefore written with that timer set to time such
-inputs one by one, so that they follow the sign-off timer. On layout M the
-check passes (make handoff of release 2.1). Every port figure lies within
-0.78 ps of flat timing (setup of s_axil_araddr[6] at SS), the input
+inputs one by one, so that they follow the sign-off timer. On layout S4 the
+check passes (make handoff of release 2.2). Every port figure lies within
+0.68 ps of flat timing (hold of scan_out[5] at SS), the input
 capacitances agree exactly, and the LEF and the Liberty reads pass. The release 1.0 models, written without that
 setting, were up to 18.3 ps pessimistic in hold on twelve clk_cfg inputs.
 
@@ -151,32 +152,32 @@ Into the macros' pins (at rclk and wclk)      28 ps     19 ps
 -------------------
 
 The insertion delay of each clock, from its pin to the clock pins of its
-registers, is given below at SS and FF, from the sign-off's clock arrivals of
-layout M (runs/release_2_1.rst) and, for the macros, scripts/clock_branches.tcl
-on the sign-off's extraction at SS.
+registers, is given below at SS and FF, from scripts/clock_branches.tcl on
+the sign-off's extraction of layout S4 (runs/release_2_2.rst), whose means
+are the sign-off's clock arrivals.
 
 ==========  ======  ==============  ========  ========  ========
 Clock       Corner  Sinks           Min ps    Mean ps   Max ps
 ==========  ======  ==============  ========  ========  ========
-clk_core    SS      11,919 flops    248.7     266.4     281.8
-clk_core    SS      10 macros, rd   252.4     323.3     383.9
-clk_core    SS      10 macros, wr   216.8     256.8     312.2
-clk_cfg     SS      2,621 flops     277.9     285.6     290.2
-clk_core    FF      11,919 flops    150.8     163.3     171.2
-clk_cfg     FF      2,621 flops     166.4     170.6     173.9
+clk_core    SS      11,979 flops    235.1     244.2     253.3
+clk_core    SS      10 macros, rd   206.4     228.9     257.6
+clk_core    SS      10 macros, wr   160.4     216.6     248.7
+clk_cfg     SS      2,629 flops     279.0     281.1     285.0
+clk_core    FF      11,979 flops    140.8     148.6     157.9
+clk_cfg     FF      2,629 flops     165.4     167.9     170.6
 ==========  ======  ==============  ========  ========  ========
 
-Each macro port's clock leaves the tree at the lowest net that the
-registers driving that port share, behind a chain of buffers whose length
-the hold of the macro's input pins at FF sets (specification, section
-5.1.5). The read ports therefore clock from 12 ps ahead of the registers
-that drive them to 120 ps after, and the write ports from 57 ps ahead to
-39 ps after, and every path into and out of the macros keeps the setup
-margins of the specification, section 5.1.6. clk_cfg arrives 19.2 ps after
-clk_core at SS and 7.3 ps at FF, against the aim of 24 ps at SS (section
-3.1). The clock network of layout M holds 1,063 tree buffers, 97 chain buffers
-and 5 clk_cfg root delays, 1,165 cells against 982 on layout H (release
-2.0).
+The flops include the 68 spare flip-flops. The tree is built for the
+registers alone, and each macro port's clock joins it at the lowest net
+that the registers driving that port share, through one buffer, the
+shortest chain that the setup margins allow (specification, section 5.1.5).
+The read ports therefore clock from 39 ps ahead of the registers that drive
+them to 12 ps after, and the write ports from 88 ps ahead to 1 ps after,
+and every path into and out of the macros keeps the setup margins of the
+specification, section 5.1.6. clk_cfg arrives 36.9 ps after clk_core at SS
+and 19.3 ps at FF, against the aim of 24 ps at SS (section 3.1). The clock
+network of layout S4 holds 1,150 tree buffers, 20 chain buffers and 5
+clk_cfg root delays, 1,175 cells against 1,165 on layout M (release 2.1).
 
 The port budgets of the constraints count from the clock at a register near
 the mean arrival, not from the clock pin. The Liberty views count their arcs
@@ -204,12 +205,12 @@ clk_cfg     FF      4.4 ps     46 ps
 
 The block meets setup at SS and hold at SS and FF, in both modes, at every
 pairing of the two ends (``make clock-pin-timing`` on the final layout of
-run 2026-12-21 layout H, in make signoff of release 2.0). The crossings
+run 2026-12-21 layout S4, in make signoff of release 2.2). The crossings
 between the two clocks move most with the transitions. Their hold is
-thinnest with clk_core at the high end and clk_cfg at the low end, +4.5 ps
+thinnest with clk_core at the high end and clk_cfg at the low end, +4.1 ps
 at FF, on top of the 20 ps skew allowance of section 3.1 and the 6 ps
-margin of section 3.4. The thinnest hold of any class is +2.2 ps at FF,
-at a scan input with both pins at the low end.
+margin of section 3.4. The thinnest hold of any class is +1.9 ps at FF, at
+a scan input, in every pairing.
 
 3.4 Hold margin
 ---------------
@@ -328,7 +329,7 @@ VDD    10.196 + 21.6 k um       1.6       10      2.151 to 137.876
 6.2 Workload power
 ------------------
 
-The workload power of the block was 61.61 mW in the sign-off of layout M,
+The workload power of the block was 61.11 mW in the sign-off of layout S4,
 measured at the typical corner with the activity of the testbench's
 workload run at 833 ps. It divides as below.
 
@@ -337,36 +338,36 @@ Part                                                     Power
 =======================================================  ==========
 Ten macros, their Liberty power plus 2.27 mW each         39.92 mW
 assumed
-Standard cells                                            21.69 mW
-Total                                                     61.61 mW
+Standard cells                                            21.19 mW
+Total                                                     61.11 mW
 =======================================================  ==========
 
-The standard cells' power divides by component as below, for release 2.0
-(layout H) and release 2.1 (layout M), from ``make power-breakdown`` on the
-sign-off's power run of each layout (runs 2026-12-21 recovery baseline and
-release 2.1). The clock tree holds its buffers, the macro clock chains and
+The standard cells' power divides by component as below, for release 2.1
+(layout M) and release 2.2 (layout S4), from ``make power-breakdown`` on
+the sign-off's power run of each layout (runs 2026-12-21 release 2.1 and
+release 2.2). The clock tree holds its buffers, the macro clock chains and
 the clk_cfg root delays, and the clock gates are the ICG cells. Registers
-are the scan flip-flops, and other logic is every other cell.
+are the scan flip-flops, and other logic is every other cell. The spares
+are in the register and logic rows and draw 0.10 mW, nearly all in the
+spare flip-flops' clock pins.
 
 =====================  ========  =========  ========  =========
-Component              2.0       2.0        2.1       2.1
+Component              2.1       2.1        2.2       2.2
                        cells     power      cells     power
 =====================  ========  =========  ========  =========
-Clock tree             982       4.81 mW    1,165     5.12 mW
-Clock gates            353       0.54 mW    367       0.43 mW
-Registers              14,540    9.36 mW    14,540    8.76 mW
-Hold cells             1,512     0.30 mW    1,665     0.19 mW
-Other logic            49,624    7.22 mW    50,324    7.19 mW
-Standard cells         67,011    22.23 mW   68,061    21.69 mW
+Clock tree             1,165     5.12 mW    1,175     4.53 mW
+Clock gates            367       0.43 mW    367       0.46 mW
+Registers              14,540    8.76 mW    14,608    8.87 mW
+Hold cells             1,665     0.19 mW    1,134     0.11 mW
+Other logic            50,324    7.19 mW    51,761    7.23 mW
+Standard cells         68,061    21.69 mW   69,045    21.19 mW
 =====================  ========  =========  ========  =========
 
-The macros' Liberty power fell from 30.72 to 17.22 mW, because each macro's
-write clock now runs only for the tile rows that it holds. The macros' share
-rests on their typical-only model and on the 2.27 mW that the grade's
-sign-off assumes for each, the 2 mW of the specification scaled with
-frequency, so these figures are estimates. The energy per block, the
-workload power times the period times the cycles per block, is 1.64 nJ
-unscaled and 2.52 nJ at 2:1, against 2.02 and 3.09 nJ for release 2.0.
+The macros' share rests on their typical-only model and on the 2.27 mW that
+the grade's sign-off assumes for each, the 2 mW of the specification scaled
+with frequency, so these figures are estimates. The energy per block, the
+workload power times the period times the cycles per block, is 1.63 nJ
+unscaled and 2.49 nJ at 2:1, against 1.64 and 2.52 nJ for release 2.1.
 
 6.3 IR drop
 -----------
@@ -382,17 +383,16 @@ signoff/tukuche_rfu.power.toml. The drops and the share left to the parent
 are given below.
 
 =====  ================================  ========  ======================
-Rail   Block, sign-off of layout M       Limit     Left to the parent
+Rail   Block, sign-off of layout S4      Limit     Left to the parent
 =====  ================================  ========  ======================
 VDD    2.14% (15.0 mV)                   3%        0.86%
 VSS    1.77% (12.4 mV)                   3%        1.23%
 =====  ================================  ========  ======================
 
-Release 2.0 dropped 2.51% (17.6 mV) on VDD and 2.13% (14.9 mV) on VSS, so
-release 2.1 leaves the parent 0.37 and 0.36 points more. The sign-off adds
-2.27 mW to each macro, the 2 mW of the specification scaled with frequency.
-The worst point of VDD is at (38.2, 12.7) um and of VSS at (78.2, 15.7) um,
-both at the south edge by the macro band. The parent's grid must hold its
+Release 2.1 dropped the same to two decimals, so release 2.2 leaves the
+parent the same share. The sign-off adds 2.27 mW to each macro, the 2 mW of
+the specification scaled with frequency. The worst point of both rails is
+at (78.2, 14.3) um, at the south edge by the macro band. The parent's grid must hold its
 own drop to the M9 straps within these shares at the same feed points.
 Feeding the straps elsewhere changes the block's drop, which must then be
 measured again. Both drops rest on the macros' typical-only model and 2.27
@@ -503,29 +503,30 @@ The block has eight scan chains from scan_in[i] to scan_out[i], shifted with
 scan_en at 1 and both clocks at 100 MHz in phase. scan_en must be held at 0
 in functional operation, where scan_out carries the last flip-flop of each
 chain. Chains 0 to 6 hold the clk_core registers, split by height, and chain 7
-the clk_cfg registers. Every stage inverts, because the kit's scan flip-flop
-has an inverted output only. A chain of even length delivers its input true
-and one of odd length delivers it inverted. Repair put pairs of inverters on
-some chain nets, which leave the parity as it is. The chains are given
-below, from the scan chain list of run 2026-12-21 layout M
+the clk_cfg registers, each with the spare flip-flops of its clock (60 on
+clk_core, 8 on clk_cfg). Every stage inverts, because the kit's scan
+flip-flop has an inverted output only, and repair put pairs of inverters on
+some chain nets, so a chain delivers its input true where its inversions
+are even. The chains are given below, from the scan chain list of layout S4
 (handoff/tukuche_rfu_scan_chains.txt), which is traced through the final
 netlist and checked against the chain record of the clock tree stage.
 
 =====  ========  ===========  ============  ======  ===========  ==========
 Chain  Clock     Scan in      Scan out      Length  Inversions   Output
 =====  ========  ===========  ============  ======  ===========  ==========
-0      clk_core  scan_in[0]   scan_out[0]   1,702   1,714        true
-1      clk_core  scan_in[1]   scan_out[1]   1,703   1,711        inverted
-2      clk_core  scan_in[2]   scan_out[2]   1,703   1,715        inverted
-3      clk_core  scan_in[3]   scan_out[3]   1,702   1,716        true
-4      clk_core  scan_in[4]   scan_out[4]   1,703   1,717        inverted
-5      clk_core  scan_in[5]   scan_out[5]   1,703   1,709        inverted
-6      clk_core  scan_in[6]   scan_out[6]   1,703   1,715        inverted
-7      clk_cfg   scan_in[7]   scan_out[7]   2,621   2,621        inverted
+0      clk_core  scan_in[0]   scan_out[0]   1,711   1,715        inverted
+1      clk_core  scan_in[1]   scan_out[1]   1,711   1,719        inverted
+2      clk_core  scan_in[2]   scan_out[2]   1,711   1,715        inverted
+3      clk_core  scan_in[3]   scan_out[3]   1,712   1,712        true
+4      clk_core  scan_in[4]   scan_out[4]   1,711   1,717        inverted
+5      clk_core  scan_in[5]   scan_out[5]   1,711   1,715        inverted
+6      clk_core  scan_in[6]   scan_out[6]   1,712   1,712        true
+7      clk_cfg   scan_in[7]   scan_out[7]   2,629   2,629        inverted
 =====  ========  ===========  ============  ======  ===========  ==========
 
-The scan shift simulation of the project's checks on layout M shifted every
-chain of the final netlist with these parities and no mismatch.
+The scan shift simulation of the project's checks on layout S4 shifted
+every chain of the final netlist with these lengths and parities and no
+mismatch.
 
 scan_en reaches the flip-flops through a buffer tree built with at most 64
 loads a net. The shift mode's constraints give every port a budget of 4 ns
@@ -534,14 +535,14 @@ of the 10 ns period.
 9. Limits of the sign-off
 =========================
 
-The sign-off of layout M passed, but some of its checks rest on samples,
+The sign-off of layout S4 passed, but some of its checks rest on samples,
 simulation or assumed figures, as listed below.
 
 * DRC: the deck checked 59 of the die's 294 windows. The others were not
   checked.
 * Equivalence: the sign-off command proved the final netlist's 163
-  outputs, the next states of its 14,560 registers and its 1,440 macro
-  inputs equal to the synthesized netlist, with scan_en held at 0 and the
+  outputs, the next states of its 14,616 registers (the spare flip-flops
+  among them) and its 1,440 macro inputs equal to the synthesized netlist, with scan_en held at 0 and the
   scan outputs left out. The project's own equivalence run proves the
   stitched netlist equal to the RTL in full, in CI.
 * Mutants: 29 of 30 were caught. The survivor removes the reset term of a
@@ -554,10 +555,10 @@ simulation or assumed figures, as listed below.
 * Hold: the margins of section 3.4 are derived from the sign-off command's
   notes on flat timing of ASAP7 blocks and from the kit's gate delays, not
   from a flat timing run of this block in a parent, which this project has
-  not made. The thinnest hold check of layout M is at the window buffer's
-  write register (u_win_buf.write_odd[62]), +1.1 ps over its 6 ps margin at
-  FF, and that of the macros' pins at a read address pin (raddr_in[2] of
-  g_slice[3].u_sram_even), +3.9 ps over its 11 ps margin.
+  not made. The thinnest hold check of layout S4 is a scan input
+  (u_addr_gen.job_ymax[10], SI), +1.9 ps over its 6 ps margin at FF, and
+  that of the macros' pins a write data pin (wdata_in[14] of
+  g_slice[1].u_sram_even), +7.7 ps over its 11 ps margin.
 * Abstract: the Liberty views follow the sign-off timer, which times every
   input of a gate alone. Where one net drives several inputs of a gate, the
   layout tool's timer reads the early delay shorter. On layout E, under
@@ -630,4 +631,81 @@ for the parent are the workload power (61.61 against 75.65 mW, section
 6.2), the IR drop and the share left to the parent's grid (section 6.3),
 and the clock insertion delay (about 266 ps against 244 ps at SS, section
 3.2), which the Liberty views carry inside their arcs.
+
+12. What the decoder changes for release 2.2
+============================================
+
+Release 2.2 takes the place of release 2.1 in the decoder. The clocks, the
+port budgets, the uncertainties, the hold margins and the clock pin
+transition range of sections 3 and 10 are unchanged, and so are the
+function, the registers, the cycles per block, the outline, the pins and
+their order, the M9 straps with their cut-outs, the abstract LEF and the pin
+list, which equal release 2.1's byte for byte. The decoder swaps the
+netlist, the SPEF, the timing views (Liberty at SS and FF), the SDC of both
+modes, whose port delays count from another reference register, and the
+scan chain list, and it gains the spare list. The GDS follows the new
+placement.
+
+The spare flip-flops lengthen every chain, and chains 0 and 6 change their
+output polarity (design review DR-36). A shift test built from release
+2.1's list unloads at the wrong length and, on those two chains, the wrong
+polarity. The chains of release 2.2 are given below with release 2.1's.
+
+=====  ========  ===============  ===============  ====================
+Chain  Clock     Length, 2.1      Length, 2.2      Output, 2.1 and 2.2
+=====  ========  ===============  ===============  ====================
+0      clk_core  1,702            1,711            true, inverted
+1      clk_core  1,703            1,711            inverted, inverted
+2      clk_core  1,703            1,711            inverted, inverted
+3      clk_core  1,702            1,712            true, true
+4      clk_core  1,703            1,711            inverted, inverted
+5      clk_core  1,703            1,711            inverted, inverted
+6      clk_core  1,703            1,712            inverted, true
+7      clk_cfg   2,621            2,629            inverted, inverted
+=====  ========  ===============  ===============  ====================
+
+The figures that change for the parent are the workload power, 61.11
+against 61.61 mW (section 6.2), and the clocks: clk_core's mean insertion
+delay is 244.2 ps at SS against 266.4 ps and clk_cfg's 281.1 against 285.6
+ps (section 3.2), which the Liberty views carry inside their arcs. The IR
+drop and the share left to the parent are release 2.1's (section 6.3).
+
+13. Spare cells and the decoder's metal-only ECO
+================================================
+
+The block holds 68 groups of spare cells on a grid of about 20 um, so
+that every standard cell lies within 15 um of a group (specification,
+section 8.6). Each group has a scan flip-flop, two inverters, two NAND2,
+two NOR2, an AOI22, an OAI22, an XOR2, an AO22 as a two-input select, a
+BUFx4, two hold delay cells (HB2xp67 and HB4xp67) and its own tie-high and
+tie-low cells, all LVT. The spare list (handoff/tukuche_rfu_spares.txt)
+gives each spare's instance, cell, origin and orientation, its group, the
+clock of the group's flip-flop and the group's two tie nets.
+
+A metal-only fix of the decoder's own uses the list as follows. The fix is
+built from the spares nearest the logic that it changes. Each spare input
+that the fix uses leaves its tie net and joins a net of the fix, the spare
+outputs that it uses join the fix's loads, and every other input stays
+tied. The gates are dont_touch in the database, which must be cleared on
+the cells and tie nets that the fix changes. A spare flip-flop is already
+clocked by its region's clock from a leaf of the tree and stands on a scan
+chain. Its D leaves the tie-low net, and its output may drive new loads
+besides its chain. No cell, filler or tap moves, so only the wiring of the
+changed nets is routed again.
+
+The ECO reserve of the specification, section 8.7, keeps at least 20 ps
+of setup at SS on paths that end at the control registers (the
+configuration and status registers, the read scheduling state and every
+register with a reset value), which holds a spare gate's own delay and its
+detour of up to 30 um. The datapath keeps 5 ps, so a fix that lands there
+needs its own timing study. The hold delay cells of the groups are the
+reserve for a hold fix.
+
+The base was qualified by a metal-only trial on a copy of its final
+database (runs/metal_trial.rst): an inverter pair from spares in each of
+three units far apart, a NAND2 as an inverter, a delay cell in front of a
+hold-critical end point and a spare flip-flop's data input from an
+existing net, routed on metal alone. It changed the wiring of 18 nets and
+no other, moved no cell, filler or tap, and moved no clock arrival by more
+than 0.08 ps, and one round took under two minutes.
 

@@ -22,8 +22,9 @@ the arithmetic are given in the interface description, which is part of this
 specification.
 
 The block is flat on ASAP7 and is signed off at 1.2 GHz (833 ps) at the SS
-corner (0.63 V, 100 C) as release 2.1, the power and area recovery of release
-2.0, the speed grade of release 1.3's function. Release 1.3 remains the 1.06 GHz (943 ps) part, built from its tag
+corner (0.63 V, 100 C) as release 2.2, release 2.1's part rebuilt with spare
+cells for metal-only ECOs (section 8.6). Release 2.1 is the power and area
+recovery of release 2.0, the speed grade of release 1.3's function. Release 1.3 remains the 1.06 GHz (943 ps) part, built from its tag
 (v1.3), with the same outline, pins and M9 straps. The requirements plan about
 50,000 placed standard cells and ten fakeregfile_64x64 macros. At the four
 filter lanes that the throughput needs, the routed block of the grade holds
@@ -62,6 +63,11 @@ write clock opens only for the tile rows that reach its columns (section
 cycle, so samples, tags, read requests and cycles per block are release
 2.0's, and the reference model is unchanged. The registers behind the new
 gates, and the rules for their enables, are given in section 5.1.
+
+Release 2.2 keeps release 2.1's RTL, frozen at 6dec690, and its function,
+outline, pins, M9 straps, abstract LEF and pin list. Its layout is rebuilt
+from placement with 68 groups of spare cells, 1,088 cells in all, and with
+the ECO reserve of section 8.7.
 
 
 2. Data flow
@@ -324,9 +330,10 @@ layout of run 2026-12-21 layout M and the parasitics that its sign-off
 extracted, in the sign-off timer with the kit's Liberty. The range came out
 as it did on layout D, release 1.0's, where it was first derived, because
 the lowest edge is clk_cfg's, whose net is the same short wire into one
-BUFx4. Setup at SS and hold at SS and FF at the ends of the range are timed
-by ``make clock-pin-timing``, which make signoff runs, and are given for
-layout M in the run record Release 2.1. The typical corner is not timed
+BUFx4, and it came out the same again on layout S4, release 2.2's (run
+2026-12-21 release 2.2). Setup at SS and hold at SS and FF at the ends of
+the range are timed by ``make clock-pin-timing``, which make signoff runs,
+and are given for layout S4 in the run record Release 2.2. The typical corner is not timed
 there.
 
 5.1.2 Hold margin
@@ -435,25 +442,29 @@ paths' +5 ps of setup and the hold repair's margin absorb. The insertion
 delay is aimed at about 265 ps at SS, eight levels of LVT buffers and the
 register gates, which keeps the derates' cost on the unshared levels near
 10 ps. The macros clock as section 5.1.5 sets them, and clk_cfg 24 ps after
-clk_core (section 5.1). The aims and the arrivals of layout M, release
-2.1's, with layout H's beside them, are given below (the sign-off's clock
-figures and scripts/clock_branches.tcl on its extraction).
+clk_core (section 5.1). The tree is built for the registers alone, with the
+macro clock gates off it, under a skew bound of 10 ps: with 20 ps the
+window buffer's read register, behind one gate in the macro band's
+channels, arrived late and the spread missed its aim (runs/
+spare_layout.rst). The aims and the arrivals of layout S4, release 2.2's,
+with layout M's beside them, are given below (the sign-off's clock figures
+and scripts/clock_branches.tcl on its extraction).
 
 =====================================  ============  ============  ============
-Quantity                               Aim           Layout M      Layout H
+Quantity                               Aim           Layout S4     Layout M
 =====================================  ============  ============  ============
-clk_core mean arrival at flops, SS     about 265 ps  266.4 ps      244.0 ps
-clk_core flop spread, SS               20 ps         33.1 ps       35.7 ps
-Skew of each tree, builder             20 ps         within 20 ps  within 20 ps
-Port register skew, sign-off           12 ps         17.7 ps       19.0 ps
-clk_cfg after clk_core, SS             24 ps         19.2 ps       22.9 ps
+clk_core mean arrival at flops, SS     about 265 ps  244.2 ps      266.4 ps
+clk_core flop spread, SS               20 ps         18.2 ps       33.1 ps
+Skew of each tree, builder             10 ps         within 10 ps  within 20 ps
+Port register skew, sign-off           12 ps         9.1 ps        17.7 ps
+clk_cfg after clk_core, SS             24 ps         36.9 ps       19.2 ps
 =====================================  ============  ============  ============
 
-Layout M misses the spread and port skew aims. Its spread lies in the
-branch above the macros: free registers on leaves that fed a macro gate
-before it left the tree arrive at 248.7 ps, and the window buffer's read
-register, behind its own gate, at 281.8 ps (runs/recovery_layout.rst,
-section 5).
+Layout S4 meets the spread and port skew aims and misses the clk_cfg
+offset. The eco stage changes clk_cfg's root delays only where the lag
+exceeds half a delay buffer's step (13.3 ps), and the recovery moved
+clk_core's mean after it. The crossings keep +4.1 ps of hold at FF at the
+worse end of the clock pin range.
 
 5.1.5 Macro clock
 ~~~~~~~~~~~~~~~~~
@@ -468,26 +479,28 @@ and every such bit needs hold cells. The macros must therefore clock ahead of
 those registers, and the part of the clock path that the two do not share
 costs the 5% derates on both sides.
 
-The tree is built with the macro clock gates (the rclk and wclk gates inside
-rfu_sram_64x64) among its sinks. Each gate then leaves its leaf net for a
-chain of BUFx2 buffers that starts on the lowest net of the tree that every
-register driving its port shares, above any register clock gate, so that
-the macro and its writers share the path above that net (design review
-DR-29). For the write ports these are the window buffer's write registers,
-which share the tree down to its third level, and for the read ports the
-read scheduler's address registers, which share only the second. The
+The tree is built for the registers alone, with the macro clock gates (the
+rclk and wclk gates inside rfu_sram_64x64) taken off it, so that it is
+balanced on its own sinks. Each gate then joins the tree through a chain of
+BUFx2 buffers that starts on the lowest net of the tree that every register
+driving its port shares, above any register clock gate, so that the macro
+and its writers share the path above that net (design review DR-29). The
 chain's first buffer stands beside the driver of that net, so that the net
 takes one input pin and no long wire, and the chain runs towards the gate.
 
-The chain sets the macro's arrival. It grows one buffer at a time, on the
-placement's estimated wires with both corners loaded, while the macro's
-input pins keep 6 ps of hold slack at FF over the constraints (the repair's
-margin up to global routing, section 5.1.2) and the read data keeps its
-setup margin of 57 ps at SS with 10 ps for the estimate (section 5.1.6). A
-single buffer that still clocks the macro too late for the hold of its input
-pins moves up the tree a net at a time. The derates on the unshared length
-are counted because the slacks are the timer's own. The setup margin into
-the macro pins, 25 ps with 10 ps for the estimate, bounds the move.
+The chain sets the macro's arrival, and is kept as short as the margins
+allow. It grows one buffer at a time, on the placement's estimated wires
+with both corners loaded, only while the macro's input pins miss their
+setup aim at SS, the margin of 25 ps of section 5.1.6 with 10 ps for the
+estimate, and only while the input pins keep 6 ps of hold slack at FF over
+the constraints (the repair's margin up to global routing, section 5.1.2)
+and the read data keeps its setup margin of 57 ps at SS with 10 ps for the
+estimate. A single buffer that still clocks the macro too late for the hold
+of its input pins moves up the tree a net at a time, while the input pins
+keep their setup aim. The derates on the unshared length are counted
+because the slacks are the timer's own. On layout S4 every chain is one
+buffer long, 20 buffers against release 2.1's 97, whose chains grew for as
+long as hold allowed.
 
 5.1.6 Macro setup margin
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -598,7 +611,9 @@ The grade's synthesis at 833 ps gives 60,768 cells and 14,540 registers
 (sign-off of run 2026-12-21 release 2.0), against 58,245 cells for release
 1.3's RTL at 943 ps, and its routed layout holds 67,011 cells. Release 2.1's
 gated RTL synthesizes to 61,611 cells with the same registers, and layout M
-holds 68,061 cells (sign-off of run 2026-12-21 release 2.1).
+holds 68,061 cells (sign-off of run 2026-12-21 release 2.1). Release 2.2's
+layout S4 holds 69,045 cells, of which 1,088 are spares (sign-off of run
+2026-12-21 release 2.2).
 
 FILTER_LANES = 4 is the smallest setting that meets both throughput targets
 (36 and 64 cycles per block), so it is the one used. Two and three lanes
@@ -715,9 +730,10 @@ six rows of cuts, so their M6 and M7 pads stay within the deck's width rules.
 Flip-flops and clock buffers are LVT, and SLVT is used only where repair needs
 it, within 28% of the cells. The macros' clock gates split off the register
 tree behind chains of buffers, at the lowest net that the registers driving
-each macro port share (section 5.1.5). Scan has eight chains: the clk_core registers form
-chains 0 to 6 of 1,702 or 1,703 flip-flops, split by height, and the 2,621
-clk_cfg registers form chain 7. Flip-flops are swapped for scan flip-flops
+each macro port share (section 5.1.5). Scan has eight chains: the clk_core
+registers, with 60 spare flip-flops, form chains 0 to 6 of 1,711 or 1,712
+flip-flops, split by height, and the 2,621 clk_cfg registers, with 8 spare
+flip-flops, form chain 7 of 2,629. Flip-flops are swapped for scan flip-flops
 after the floorplan and stitched by location after global placement. Each
 chain ends on a register with a synchronous reset that is not a
 synchronizer's first stage, so that scan_out holds a known value once the
@@ -727,6 +743,95 @@ ends stay, but registers on one leaf net of the tree follow each other, so
 that few shift hops run between branches with different arrivals and need hold
 padding. ASAP7's scan flip-flop has an inverted output only, so every stage of
 a chain inverts.
+
+8.6 Spare cells
+---------------
+
+Spare cells let a later fix of function be made by a metal-only ECO, with
+every cell, filler and tap left where it is and only metal and via layers
+changed. They stand in groups, each a set of the kit's LVT cells from which
+a typical control fix can be built: a flag or count bit, a gate term, a
+select, an inversion or a hold fix. The group is given below.
+
+=======================  ================  ======  ============================================
+Cell                     Kit cell          Count   Use
+=======================  ================  ======  ============================================
+Scan flip-flop           SDFHx1            1       flag or count bit, clocked and scanned
+Inverter                 INVx1             2       inversion, buffer pair
+NAND2                    NAND2xp5          2       gate term, or an inverter with one input high
+NOR2                     NOR2xp33          2       gate term
+AND-OR-invert            AOI22xp5          1       two-term select or gate
+OR-AND-invert            OAI22xp5          1       two-term gate
+Exclusive OR             XOR2xp5           1       compare, toggle
+Two-input select         AO22x1            1       select, with an inverter for its complement
+Buffer                   BUFx4             1       net of about 30 um
+Hold delay               HB2xp67, HB4xp67  2       hold fix
+Tie high, tie low        TIEHIx1, TIELOx1  2       the group's own input levels
+=======================  ================  ======  ============================================
+
+A group is 16 cells in one row, 5.27 um wide and 1.49 um2. The NAND2
+inputs are tied to the group's tie-high cell and every other input to its
+tie-low cell, so that every output sits at a known level. Outputs are left
+open. The gates are dont_touch. The flip-flop's D is tied low, its scan
+enable joins the scan enable net of the nearest register, and the tree builder clocks
+it from a leaf of its own domain: clk_cfg for a group where most registers
+within 10 um are clk_cfg's (the configuration registers on the west side),
+clk_core elsewhere (design review DR-35). The scan stitching puts it on a
+chain of that clock, so a used spare flop is clocked, balanced and scanned
+like its neighbours.
+
+The grid follows from the detour that a fix can afford. A spare gate 15 um
+from the logic that it joins adds up to 30 um of wire there and back, about
+6 fF and 1.2 kohm on M2 to M4, which with the spare's own delay at SS costs
+15 to 25 ps. That is what the ECO reserve of section 8.7 holds on the paths
+where fixes most often land. The groups therefore stand on an even grid of
+about 20 um over the core, 10 columns of 20.47 um and 7 lines of 19.29 um,
+so that every standard cell lies within 15 um of a group's nearest cell, at
+most 12.3 um on the open rows. A grid point on a macro or its halo moves
+to the nearest free span, into a channel of the macro band or onto the first
+rows above it, and a point that then lands within half a pitch of a group
+already placed is dropped. A channel still without a group gets one at its
+centre, and any row site still out of reach gets a group of its own. The
+groups are made after global placement, ahead of the scan stitching and the
+tree, at free spans beside their grid points, fixed, and the detailed
+placement moves the logic around them.
+
+On layout S4, release 2.2's (run 2026-12-21 release 2.2), the grid gave 68
+groups, 1,088 cells and 101.1 um2, 0.9% of the cell area, with 8 groups on
+clk_cfg, and the farthest standard cell lies 12.2 um from a group. The spare
+flip-flops lengthen chains 0 to 6 to 1,711 or 1,712 and chain 7 to 2,629
+(design review DR-36). The spare list hand-off view gives each spare's
+instance, cell, position, clock and tie nets. ``make check-spares`` holds
+the final layout to the spare stage's record: every spare in place with its
+cell, every input tied within its group, every output open, the flip-flop
+clocked and on a chain, and every standard cell within reach.
+
+8.7 ECO reserve
+---------------
+
+A metal-only fix can neither resize a cell, swap its threshold nor add one,
+so the base keeps the slack that a spare's detour costs. The recovery
+stage keeps at least 20 ps of setup at SS on every path that ends at a
+control register, or the slack that such a path had before the stage where
+that is less, and stops at 5 ps elsewhere, as before (design review DR-32).
+The control registers are the registers where a fix of function most often
+lands, given below by name.
+
+==========================================  =============================
+Control registers                           Names
+==========================================  =============================
+Configuration and status registers          u_cfg_regs.*
+Read scheduling state                       u_rd_sched.*
+Command link state, units' state machines   every register with a reset value
+==========================================  =============================
+
+Every register with a reset value holds control state: valid flags,
+pointers, counts, credits and state registers. The command link's
+context storage and the datapath registers have no reset value. Hold at FF
+keeps the margins of section 5.1.2, and the groups' delay cells are the
+reserve for a hold fix. Setup at SS by end class (control registers,
+datapath registers, macro input pins) is reported before and after the
+recovery in reports/recover_classes.rpt of the recovery stage.
 
 9. Verification
 ===============

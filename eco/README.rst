@@ -123,11 +123,12 @@ flow/metal_trial.tcl chooses every target by query, as listed below.
 ===============  ===========================================================
 Target           Change
 ===============  ===========================================================
-Inverter pairs   In each unit, the net from a register to a single load
-                 that keeps 80 ps of setup slack, with the shortest detour
-                 through the nearest group whose inverters are free. The
-                 three units whose nets lie farthest apart are taken, and
-                 the load moves behind inv0 and inv1. In the unit with the
+Inverter pairs   In each unit, a load of a net from one of its registers,
+                 off the scan pins, that keeps 80 ps of setup slack, with
+                 the shortest detour through the nearest group whose
+                 inverters are free. The three units whose loads lie
+                 farthest apart are taken, and the load moves behind inv0
+                 and inv1. In the unit with the
                  most setup slack, nand0 replaces inv1, with its B input
                  left on the tie-high net.
 Hold delay       The data pin with the least hold slack at the fast corner

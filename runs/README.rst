@@ -321,3 +321,66 @@ are ideal and wires are estimated from placement.
      - 0
      - 11,271.9 cells
      - release_2_1.rst
+   * - 2026-12-21 layout O
+     - GDS; sign-off's netlist reader stopped on the tie nets
+     - +4.6 (layout tool)
+     - 0
+     - +0.4 (layout tool)
+     - 0
+     - 0
+     - 11,497.9 with taps and spares
+     - spare_layout.rst
+   * - 2026-12-21 layout Q
+     - GDS, not signed off
+     - -2.7 (layout tool)
+     - -2.7
+     - +0.1 (layout tool)
+     - 0
+     - 0
+     - 11,608.7 with taps and spares
+     - spare_layout.rst
+   * - 2026-12-21 layout R
+     - GDS, not signed off
+     - -295.4 on scan_en (layout tool)
+     - -1,336,014.7
+     - +0.9 (layout tool)
+     - 0
+     - 0
+     - 11,412.8 with taps and spares
+     - spare_layout.rst
+   * - 2026-12-21 layout S1
+     - GDS, power check only
+     - -69.8 on scan_en (layout tool)
+     - -
+     - +1.0 (layout tool)
+     - 0
+     - 0
+     - 11,439.9 with taps and spares
+     - spare_layout.rst
+   * - 2026-12-21 layout S4
+     - GDS, signed off as release 2.2
+     - +5.0 (layout tool)
+     - 0
+     - +0.9 (layout tool)
+     - 0
+     - 0
+     - 11,508.5 with taps and spares
+     - spare_layout.rst
+   * - 2026-12-21 release 2.2
+     - make signoff on layout S4, PASS with every own check
+     - +5.1 (sign-off)
+     - 0
+     - +1.9 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,392.5 cells with spares
+     - release_2_2.rst
+   * - 2026-12-21 metal trial
+     - metal-only ECO on a copy of layout S4
+     - +5.6 (sign-off timer)
+     - 0
+     - +1.9 (sign-off timer)
+     - 0
+     - 0
+     - 11,392.5 cells with spares, none moved
+     - metal_trial.rst
