@@ -376,10 +376,10 @@ are ideal and wires are estimated from placement.
      - 11,392.5 cells with spares
      - release_2_2.rst
    * - 2026-12-21 metal trial
-     - metal-only ECO on a copy of layout S4
-     - +5.6 (sign-off timer)
+     - metal-only ECO on a copy of layout S4; its sign-off passed 29 checks and failed the record check alone
+     - +5.0 (sign-off)
      - 0
-     - +1.9 (sign-off timer)
+     - +1.9 (sign-off, with the hold margin)
      - 0
      - 0
      - 11,392.5 cells with spares, none moved

@@ -2,9 +2,9 @@
 .. metal_trial.rst : metal-only ECO trial on release 2.2's base
 .. ============================================================================
 
-=====================================================
+=======================================================
 Run 2026-12-21 metal trial: metal-only ECO on layout S4
-=====================================================
+=======================================================
 
 1. Patch
 ========
@@ -88,7 +88,34 @@ comparison then fails on it, as it must.
 3. Sign-off
 ===========
 
-@@TRIALSIGNOFF@@
+``make trial-signoff`` ran the sign-off command on
+signoff/tukuche_rfu_1200_trial.toml, with the grade's locked limits and a
+frozen table against the base's final layout, side by side with the
+release's clean-clone runs, in 5,718 s. Every check that judged the trial
+passed, 29 in all. The frozen check found no change in the base layers,
+the pins, their order, the outline or the M8, V8 and M9 layers, and the
+trial's goals held: no cell added, removed, resized or moved, and 18 nets
+rerouted against at most 18. The run ended in SIGNOFF FAIL on the record
+check alone, which found no row of the trial's configuration in
+runs/signoff.csv, since no run of it had been made with ``--record``. That
+run was not made, so the trial is not signed off, and the record stays
+open.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 324 s
+   PASS  slack        36 of 36 items passed, 1625 s
+   PASS  routing      6 of 6 items passed, 3122 s
+   PASS  drc          3 of 3 items passed, 5460 s
+   PASS  mutants      2 of 2 items passed, 5676 s
+   PASS  goals        9 of 9 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for tukuche_rfu_1200_trial: run once with --record, and commit it
+   figures: power_mw=61.113 setup_slack_ns=0.005039 hold_slack_ns=0.001939 cell_area_um2=11392
+   SIGNOFF FAIL tukuche_rfu_1200_trial (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The trial's setup at SS (+5.0 ps) and hold at FF (+1.9 ps) are the base's
+within 0.1 ps.
 
 4. Findings about the base
 ==========================

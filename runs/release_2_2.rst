@@ -58,7 +58,18 @@ The own checks on the same layout and run gave the lines below.
 The spare check found 68 groups and 1,088 cells as the spare stage recorded
 them, every input tied within its group, every output open, each flip-flop
 clocked from its region's tree and on a chain of that clock, and every
-standard cell within 12.2 um of a group (limit 15 um). The scan shift
+standard cell within 12.2 um of a group (limit 15 um). On a copy of the
+final DEF with one spare inverter made INVx2 and one spare NAND2's output
+joined to a live net (scripts/check_mutate.tcl, as ``make checks-faulty``
+makes it), the same check failed and named both:
+
+.. code-block:: text
+
+   fault: spares.g00.inv0 is INVx2_ASAP7_75t_L, recorded INVx1_ASAP7_75t_L
+   fault: spares.g00.nand0/Y drives net net2712, which has 2 other pins
+   CHECK spare_faults 2 0 FAIL
+
+The rest of ``make checks-faulty`` was not run on layout S4. The scan shift
 simulation shifted all eight chains of the final netlist, spare flip-flops
 included, at their new lengths and parities with no mismatch.
 
@@ -121,7 +132,7 @@ Registers                    8.76         8.87
 Hold cells                   0.19         0.11
 Other logic                  7.19         7.23
 Standard cells               21.69        21.19
-Spare cells, inside the rows -            0.10
+Spares, inside the rows      -            0.10
 Macros, Liberty              17.22        17.22
 Added for the macros         22.70        22.70
 Workload power               61.61        61.11
@@ -292,4 +303,54 @@ threshold swap.
 ======================
 
 The release is tagged v2.2 on commit 3d86c4f, which holds this record in the
-form that it had before this section was written. @@RUNS@@
+form that it had before this section was written. Two clean
+clones of the tag were made beside the project, with their build folders
+empty, and ran side by side with the metal trial's sign-off, at six and
+four sign-off jobs.
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` on the first clone
+built the whole layout and the views and ran the sign-off command, the
+mutants of release 2.1's changed lines and every own check in one go, in
+5,339 s. It ended in SIGNOFF PASS (29 checks passed), every own check
+passed, and the figures that it wrote left runs/signoff.csv unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS tukuche_rfu_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   gating mutants: 84, caught 66, listed survivors 18, unexpected 0
+   CHECK slvt_share_pct 3.24 28.00 PASS
+   CHECK window_read_depth 3 3 PASS
+   CHECK route_overflow 0 0 PASS
+   CHECK read_bus_length_ratio 1.076 1.30 PASS
+   CHECK spare_faults 0 0 PASS
+   CHECK reset_x_rtl 0 0 PASS
+   CHECK reset_x_netlist 0 0 PASS
+   CHECK scan_shift 0 0 PASS
+   CHECK abstract_mismatches 0 0 PASS
+   CHECK pin_access_faults 0 0 PASS
+   CHECK clock_pin_failing_endpoints 0 0 PASS
+   CHECK hold_margin_shortfalls 0 0 PASS
+   CHECK setup_margin_shortfalls 0 0 PASS
+
+On the second clone, ``make final`` and ``make handoff`` built the layout
+and the views, and ``signoff run signoff/tukuche_rfu_1200.toml --release
+-j 4`` then ended in SIGNOFF PASS with the record check passed, in 5,494 s
+in all (excerpt).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  equiv        6 of 6 items passed, 1230 s
+   PASS  slack        36 of 36 items passed, 1878 s
+   PASS  power        4 of 4 items passed, 2472 s
+   PASS  ir           2 of 2 items passed, 3211 s
+   PASS  gatesim      24 of 24 items passed, 3751 s
+   PASS  drc          3 of 3 items passed, 4469 s
+   PASS  mutants      2 of 2 items passed, 4593 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tukuche_rfu_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A first pair of clones, made under /var/cache away from the lock, found no
+lock to compare (``N/A lock``) and was stopped and made again beside the
+project.
