@@ -280,8 +280,14 @@ module rfu_addr_gen (
     wire [11:0] step_x_in = ctx_ratio_x[15:4] + {11'd0, ctx_ratio_x[3]};
     wire [11:0] step_y_in = ctx_ratio_y[15:4] + {11'd0, ctx_ratio_y[3]};
 
-    wire [1:0]  set_x    = (ctx_ratio_x > 16'd28672) ? 2'd2 : ((ctx_ratio_x > 16'd20480) ? 2'd1 : 2'd0);
-    wire [1:0]  set_y    = (ctx_ratio_y > 16'd28672) ? 2'd2 : ((ctx_ratio_y > 16'd20480) ? 2'd1 : 2'd0);
+    // Set 3 is the regular table in an unscaled direction, the only one in
+    // which hpel_if takes the alternative half-sample row.
+    wire [1:0]  set_x    = (ctx_ratio_x > 16'd28672)  ? 2'd2 :
+                           (ctx_ratio_x > 16'd20480)  ? 2'd1 :
+                           (ctx_ratio_x == 16'd16384) ? 2'd3 : 2'd0;
+    wire [1:0]  set_y    = (ctx_ratio_y > 16'd28672)  ? 2'd2 :
+                           (ctx_ratio_y > 16'd20480)  ? 2'd1 :
+                           (ctx_ratio_y == 16'd16384) ? 2'd3 : 2'd0;
 
     // position input bank
     wire clk_pos_in;

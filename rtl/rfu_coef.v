@@ -6,7 +6,8 @@
 // Figures typed in from ITU-T H.266, clause 8.5.6.3.2, the table of luma
 // interpolation filter coefficients fL[p] for 1/16 sample positions p: the
 // regular filter, the 1.5x and 2x downsampling filters of reference picture
-// resampling, and the alternative half-sample filter for hpelIfIdx 1.
+// resampling, and the alternative half-sample filter for hpelIfIdx 1, which
+// replaces phase 8 only in a direction whose scaling ratio is 16,384.
 // Tap i weights the sample at xInt - 3 + i.
 module rfu_coef (
   input  wire [1:0]  set,
@@ -101,16 +102,16 @@ module rfu_coef (
     endcase
   end
 
-  // Set and half-sample selection
-  wire alt_hpel = hpel & (phase == 4'd8);
+  // Set and half-sample selection. Sets 0 and 3 are both the regular table,
+  // set 3 in an unscaled direction.
+  wire alt_hpel = hpel & (set == 2'd3) & (phase == 4'd8);
 
   wire [63:0] alt_row = row(0, 3, 9, 20, 20, 9, 3, 0);
 
-  // Set 3 never arrives and is decoded as set 2.
-  assign taps = set[1]   ? down_2   :
-                set[0]   ? down_1p5 :
-                alt_hpel ? alt_row  :
-                           regular;
+  assign taps = (set == 2'd2) ? down_2   :
+                (set == 2'd1) ? down_1p5 :
+                alt_hpel      ? alt_row  :
+                                regular;
 
 endmodule
 
