@@ -36,13 +36,6 @@ set_clock_uncertainty -setup 28 [get_pins {*u_macro/rclk *u_macro/wclk}]
 set_clock_uncertainty -hold  19 [get_pins {*u_macro/rclk *u_macro/wclk}]
 
 #==============================================================================
-# Mode
-#==============================================================================
-
-# Every scan flip-flop shifts.
-set_case_analysis 1 [get_ports scan_en]
-
-#==============================================================================
 # Port environment
 #==============================================================================
 
@@ -70,6 +63,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 set core [at_mean_arrival clk_core]
 
+# scan_en has no case analysis in this mode. It is timed like any other
+# input at the shift rate, so that its buffer tree into every scan enable
+# and clock gate test enable has setup and hold checks.
 set core_in  [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast
                          cmd_valid cmd_data* pred_ready rst_core_n scan_en scan_in[0] scan_in[1]
                          scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

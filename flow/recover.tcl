@@ -121,14 +121,13 @@ set reserve $reserve_final
 puts "eco reserve: [llength $control_flops] control registers, [tcl::mathop::+ 0 {*}[lmap {extra pins} $reserve { llength $pins }]] with uncertainty added"
 
 # While the sizing runs, scan_en's setup paths are false and its buffer
-# tree stays as the earlier stages built it. In the functional mode the
-# sign-off holds scan_en at 0 by case analysis, and the shift mode times it
-# at 100 MHz. The flow leaves scan_en free only so that shift paths get hold
-# repair, and on layout O its path into a macro read gate's test enable
-# (+14.7 ps) stood under the sizing's margin, so the layout tool took back
-# every resized cell. With the paths false and the tree free, layout R's
-# sizing took the tree's inverters down to -295 ps on the flow's
-# constraints. The threshold swap times scan_en again.
+# tree stays as the earlier stages built it. The flow times scan_en at the
+# functional clock, where its paths into the macro read gates' test enables
+# can stand under the sizing's margin, and the layout tool then takes back
+# every resized cell. A free tree would be sized down instead. Sign-off
+# times scan_en at 100 MHz in the shift mode and holds it at 0 in the
+# functional mode. The threshold swap times it again at the functional
+# clock.
 proc enable_tree {} {
     set tree {}
     set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
