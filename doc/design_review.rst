@@ -67,8 +67,8 @@ covers it.
    * - DR-9
      - moderate
      - With scan_en held at 1 in the flow, shift hold between gated branches is never repaired.
-     - The flow's constraints leave scan_en free; sign-off modes hold it by case analysis.
-     - sign-off timing in mode shift at FF
+     - The flow's constraints leave scan_en free. The functional mode holds it at 0, and the shift mode times it as an input.
+     - sign-off timing in mode shift at SS and FF, scan_en's paths among them
    * - DR-10
      - moderate
      - Scaling window offsets fixed at zero put a stream with a left offset of 8 off by 8 samples.

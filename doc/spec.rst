@@ -550,8 +550,12 @@ description, section 9.
 ---------
 
 The block has a functional mode (func, scan_en held at 0) and a scan shift mode
-(shift, scan_en held at 1, both clocks at 100 MHz). The flow's constraints
-leave scan_en free, so that shift paths through gated branches get hold repair.
+(shift, both clocks at 100 MHz). The shift mode times scan_en as an input
+with the 4 ns port budget, so its buffer tree into every scan enable and
+clock gate test enable has setup and hold checks, and the chains are timed
+with scan_en at 1 among its paths. The flow's constraints leave scan_en free
+at the functional clock, so that shift paths through gated branches get
+hold repair.
 
 6. Throughput
 =============
