@@ -401,8 +401,8 @@ model-check:
 # ECO revision: patched copy, layout, views and checks
 include eco/eco.mk
 
-# Metal-only ECO trial on spare cells
-include eco/trial.mk
+# The metal-only ECO trial on spare cells (eco/trial.mk) ran on layout S4 at
+# tag v2.2 and is not part of this layout's build.
 
 #==============================================================================
 # Sign-off
