@@ -320,18 +320,20 @@ def lone_sample_search(case, ref, row, column, x_phase, y_phase):
 
     At phase 8 the sample may sit under tap 3 or tap 4, at phase 0 it must sit
     under tap 3, the unit tap. Blocks at offset 1 in their prediction block
-    are tried first.
+    are tried first. Upscaled references move too little over the small
+    motion vectors, so longer vectors from origin 0 are tried after them.
     """
     snapshot = case.registers.snapshot(ref)
 
     def search(offset, ratio, ref_offset, target, phase):
         wanted = (target, target - 1) if phase == 8 else (target,)
-        for blk in (1, 0):
-            for origin in range(0, 64, 4):
-                for mv in range(0, 64):
-                    for integer, frac in model.positions(origin, 8 * blk, offset, mv, ratio, ref_offset):
-                        if frac == phase and integer in wanted:
-                            return origin >> 2, blk, mv
+        trials = [(blk, origin, range(0, 64)) for blk in (1, 0) for origin in range(0, 64, 4)]
+        trials += [(blk, 0, range(64, 8192)) for blk in (1, 0)]
+        for blk, origin, vectors in trials:
+            for mv in vectors:
+                for integer, frac in model.positions(origin, 8 * blk, offset, mv, ratio, ref_offset):
+                    if frac == phase and integer in wanted:
+                        return origin >> 2, blk, mv
         raise RuntimeError("no position found")
 
     org_x, blk_x, mv_x = search(snapshot.cur_left, snapshot.ratio_x, snapshot.ref_left, column, x_phase)
@@ -378,6 +380,29 @@ def case_ratios():
         fields = lone_sample_search(case, ref, 13, 27, *phases)
         for hpel in (0, 1):
             case.command(*fields, ref, hpel)
+
+    # Half-sample phase in both directions, where hpel_if takes the
+    # alternative row only in a direction at 16,384
+    upscaled_refs = [(13, (8192, 2048)), (14, (16384, 8192))]
+    for ref, ratio in upscaled_refs:
+        case.add_reference(ref, lone, tile_base, hdr_base, ratio, (8, -6))
+        tile_base += 48 * 8 * 10 + 0x100
+        hdr_base += 8 * 10 + 0x40
+    for ref in (9, 10, 13, 14):
+        fields = lone_sample_search(case, ref, 13, 27, 8, 8)
+        for hpel in (1, 0):
+            case.command(*fields, ref, hpel)
+
+    # Lone sample at (20, 10) of a 64x64 picture, horizontal ratio 20,480.
+    # The reference window cancels the current window, so that the block at
+    # 0 with motion vector (262, 160) lands on xInt 20, xFrac 8 and yInt 10,
+    # yFrac 0, where beat 0 is 0x07F6 whatever hpel_if.
+    single = flat_picture(64, 64)
+    single[10][20] = 1023
+    snapshot = case.add_reference(15, single, tile_base, hdr_base, (20480, 16384), (10, -6))
+    assert model.command_positions(snapshot, Command(0, 0, 0, 0, 262, 160, 15))[0][0] == (20, 8)
+    for mv_y, hpel in [(160, 1), (160, 0), (168, 1)]:
+        case.command(0, 0, 0, 0, 262, mv_y, 15, hpel)
     return case
 
 
@@ -920,9 +945,24 @@ def self_check():
     window[3][3] = 1023
     expect("lone sample, phase (8, 0), regular table", model.filter_window(window, 8, 0), 10230)
     expect("lone sample, phase (8, 0), half-sample row", model.filter_window(window, 8, 0, hpel=1), 5115)
-    expect("lone sample, phase (8, 0), ratio 20481 ignores the flag",
-           model.filter_window(window, 8, 0, 20481, 16384, hpel=1),
-           model.filter_window(window, 8, 0, 20481, 16384, hpel=0))
+    for ratio, want in [(2048, 10230), (8192, 10230), (20480, 10230), (20481, 8439)]:
+        expect("lone sample, phase (8, 0), ratio %d, flag set" % ratio,
+               model.filter_window(window, 8, 0, ratio, 16384, hpel=1), want)
+    for ratio_x, ratio_y, want in [(16384, 16384, 1598), (20480, 16384, 3196), (16384, 8192, 3196)]:
+        expect("lone sample, phase (8, 8), ratios %d, %d, flag set" % (ratio_x, ratio_y),
+               model.filter_window(window, 8, 8, ratio_x, ratio_y, hpel=1), want)
+
+    # Lone sample at (20, 10) of a 64x64 reference, beat 0 of the block at 0
+    # with the flag set, at horizontal ratio 20,480 and unscaled
+    single = flat_picture(64, 64)
+    single[10][20] = 1023
+    for ratio_x, mv_x, want in [(20480, 262, 0x07F6), (16384, 328, 0xF3FB)]:
+        case = Case("single", 0)
+        case.add_reference(0, single, 0x1000, 0x100, (ratio_x, 16384))
+        case.write(model.REG_CTRL, 1)
+        result = model.run_command(case.registers, case.memory, Command(0, 0, 0, 0, mv_x, 160, 0, 1))
+        expect("lone sample at (20, 10), ratio %d, mv_x %d: beat 0" % (ratio_x, mv_x),
+               "%04X" % (result.beats[0] & 0xFFFF), "%04X" % want)
 
     # Checkerboard extremes at MV (8, 8) (DR-12)
     high = [[1023 * (TAP_SIGNS[k] == TAP_SIGNS[i]) for i in range(8)] for k in range(8)]

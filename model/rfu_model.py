@@ -46,8 +46,9 @@ REGULAR = [
     [0, 1, -2, 4, 63, -3, 1, 0],
 ]
 
-# Phase 8 with hpelIfIdx 1
+# Phase 8 with hpelIfIdx 1, in a direction whose ratio is 16,384
 HALF_SAMPLE = [0, 3, 9, 20, 20, 9, 3, 0]
+UNSCALED = 16384
 
 # Reference picture resampling, 1.5x downsampling
 DOWN_1P5 = [
@@ -95,7 +96,7 @@ def coefficients(ratio, phase, hpel):
         return DOWN_2[phase]
     if ratio > 20480:
         return DOWN_1P5[phase]
-    if phase == 8 and hpel:
+    if phase == 8 and hpel and ratio == UNSCALED:
         return HALF_SAMPLE
     return REGULAR[phase]
 
