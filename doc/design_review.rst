@@ -42,8 +42,8 @@ covers it.
    * - DR-4
      - serious
      - Without the half-sample filter flag, a lone bright sample gives 10,230 where the standard gives 5,115.
-     - One command bit carries the flag, and rfu_coef holds the alternative half-sample row.
-     - ratios (lone bright sample, flag set and clear, unscaled and scaled)
+     - One command bit carries the flag, and rfu_coef holds the alternative half-sample row, which replaces phase 8 only in a direction whose ratio is 16,384.
+     - ratios (lone bright sample, flag set and clear, unscaled and scaled). Commands 62 to 72 of case ratios put the lone sample at phase 8 with the flag at ratios 20,480, 8,192 and 2,048 and with 16,384 in one direction only, among them a 64x64 block at (20,480, 16,384) whose beat 0 is 0x07F6.
    * - DR-5
      - serious
      - A header beat waiting for store space blocks tile beats behind it on the in-order channel.

@@ -407,8 +407,12 @@ R > 28,672          the 2x downsampling table
 20,480 < R          the 1.5x downsampling table
 R <= 20,480         the regular table, except that phase 8 takes the
                     alternative half-sample row (0, 3, 9, 20, 20, 9, 3, 0)
-                    when hpel_if is 1
+                    when hpel_if is 1 and R is 16,384
 ==================  ==========================================================
+
+The table applies to each direction alone. With hpel_if set, a block at
+Rx = 20,480 and Ry = 16,384 takes the regular row at horizontal phase 8 and
+the alternative row at vertical phase 8.
 
 6.4 Filtering
 -------------
