@@ -450,6 +450,7 @@ power-sources-update: $(BUILD)/final/done
 
 include scripts/checks.mk
 include scripts/latency.mk
+include scripts/streams.mk
 include scripts/power.mk
 include scripts/mutants.mk
 

@@ -384,3 +384,12 @@ are ideal and wires are estimated from placement.
      - 0
      - 11,392.5 cells with spares, none moved
      - metal_trial.rst
+   * - 2026-12-22 streams
+     - testbench streams on the RTL (latency, blocks in flight, cycles per block)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - streams.rst
