@@ -299,8 +299,10 @@ flag in one write uses the mask 0x7F.
 
 The read master may hold m_axi_rready low for any number of cycles when its
 return buffer is full, so the fabric port must be able to stall read data. It
-issues up to 32 bursts at once, all with one ID. cmd_ready is low while either
-reset is asserted and while CTRL.ENABLE is clear.
+issues up to 32 bursts at once, all with one ID. cmd_ready is low while
+rst_core_n is asserted and while CTRL.ENABLE is clear. It goes low at the first
+clk_core edge that samples rst_cfg_n low, so a command is accepted at that edge
+at the latest, with the registers as they stood before it.
 
 The north edge carries the AXI4 read channels, the command link and the
 samples, in the fabric port's and the inter predictor's pin order, bits
@@ -610,7 +612,12 @@ comes 55 cycles after the request, against 48 cycles of 943 ps. With the
 first beat at 55 cycles the workload run gives 33 cycles per block unscaled
 and 50 at 2:1 (``make bench-latency``, run 2026-12-21 release 2.0), against
 32 and 49 at 48 cycles. Both stay within the targets of 36 and 64 cycles,
-so the decoder needs no change to its memory path for the grade.
+which hold for the workload cases' mix of footprints and tiles, so the
+decoder needs no change to its memory path for streams of that mix. Streams
+in which every block has the largest footprint (3 x 5 tiles unscaled, 4 x 7
+at 2:1) take up to 36.5 and 64.6 cycles per block at 55 cycles, and up to
+37.2 and 65.0 with two-unit tiles only, against up to 35.7 and 64.0 at 48
+cycles (specification, section 6, run 2026-12-22 streams).
 
 11. What the decoder changes for release 2.1
 ============================================

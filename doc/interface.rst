@@ -201,8 +201,9 @@ whose header bytes it carries. Those header bytes are not looked at, so no
 byte in such a beat sets HDR_BAD or HDR_EMPTY, whatever its value.
 
 Flags 2 to 6 are raised by events in the clk_core domain. Each event is held
-until a clk_cfg edge has taken it, so an event is never lost, whichever of the
-two clk_core edges of a clk_cfg cycle it occurs on.
+until a clk_cfg edge has taken it, so outside a reset (section 9) an event is
+never lost, whichever of the two clk_core edges of a clk_cfg cycle it occurs
+on.
 
 3.4 Write and read timing
 -------------------------
@@ -268,13 +269,15 @@ computed and returned like the others, and the predictor drops them.
 cmd_ready is high when neither reset is asserted, CTRL.ENABLE is set and a
 command context is free. Six contexts are held, and no buffer stands ahead of
 them, so a command offered while cmd_ready is low is neither held nor copied
-before the edge that accepts it. A command takes the reference registers of its
-ref_idx, and CUR_WIN, as they stand at the clk_core edge at which it is
-accepted, and uses that copy to the end. A register write whose response has
-been taken before a command is accepted is seen by that command. A write whose
-address or data is accepted after the command is not. For a write in progress
-while the command is accepted the order is free, and the command sees either
-the whole old or the whole new register value.
+before the edge that accepts it. A context is freed once the address generator
+has taken its command, so up to 16 blocks can be in flight between acceptance
+and their last beat (run 2026-12-22 streams). A command takes the reference
+registers of its ref_idx, and CUR_WIN, as they stand at the clk_core edge at
+which it is accepted, and uses that copy to the end. A register write whose
+response has been taken before a command is accepted is seen by that command.
+A write whose address or data is accepted after the command is not. For a
+write in progress while the command is accepted the order is free, and the
+command sees either the whole old or the whole new register value.
 
 Blocks are returned in the order in which their commands were accepted.
 
@@ -445,8 +448,9 @@ on every beat.
 
 For each tile row ty of a footprint, the header bytes of tiles tx0 to tx1 are
 read with one burst from their first byte's address rounded down to a multiple
-of 16, with one or two beats to cover the last byte. Header bytes are taken
-from the beats at their byte lanes.
+of 16, with one or two beats to cover the last byte. A command's header bursts
+are issued in ascending tile rows. Header bytes are taken from the beats at
+their byte lanes.
 
 8.2 Tile reads
 --------------
@@ -476,12 +480,15 @@ Each reset acts on its own domain only. The table gives the outcome of each.
 Reset          Outcome
 =============  ========================================================================
 rst_cfg_n      Every register returns to its reset value, so CTRL.ENABLE is cleared
-               and STATUS is cleared. The AXI4-Lite slave returns to idle, with
-               awready, wready, arready, bvalid and rvalid low while the reset is
-               asserted. cmd_ready is low from the clk_core edge after rst_cfg_n is
-               first sampled low and stays low until CTRL.ENABLE is set again.
-               Commands already accepted finish with the configuration that they
-               copied. The clk_core domain keeps running.
+               and STATUS is cleared. An event of flags 2 to 6 that reaches STATUS
+               while rst_cfg_n is asserted is lost. The AXI4-Lite slave returns to
+               idle, with awready, wready, arready, bvalid and rvalid low while the
+               reset is asserted. cmd_ready goes low at the first clk_core edge that
+               samples rst_cfg_n low, so a command is accepted at that edge at the
+               latest, with the registers as they stood before it. cmd_ready stays
+               low until CTRL.ENABLE is set again. Commands already accepted finish
+               with the configuration that they copied. The clk_core domain keeps
+               running.
 rst_core_n     The command contexts, the read master, the tile decoder, the window
                buffer's slots, the filters and the output are emptied, and every
                valid output of the clk_core ports goes low. m_axi_rready and

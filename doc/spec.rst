@@ -575,17 +575,70 @@ unscaled        12 (worst 15)   23             24 (worst 30)    30 (15 rows)    
 
 An unscaled block needs 15 reference rows (8 + 7), and a block at 2:1 needs
 23 (2 x 7 + 8 + 1). At four lanes each row takes two cycles in the horizontal
-pass, so that pass bounds the unscaled case at 30 cycles. A block spends about
-190 cycles from acceptance to its last beat, two read round trips, decode and
-both passes, so about six commands are in flight at 36 cycles per block. Header
-reads run at least one command ahead of tile reads, and the header store holds
-the bytes of two commands, so the header round trip is hidden.
+pass, so that pass bounds the unscaled case at 30 cycles. Header reads run at
+least one command ahead of tile reads, and the header store holds the bytes of
+two commands, so the header round trip is hidden.
+
+A block sent alone spends two read round trips, decode and both passes between
+its acceptance and its last beat. The table gives those cycles, with the first
+beat at 48 cycles, for the blocks of four streams, each block sent alone (run
+2026-12-22 streams). Two lanes are measured in the lanes testbench.
+
+==================================  ======  ===========  ===========
+Blocks sent alone                   Ratio   4 lanes      2 lanes
+==================================  ======  ===========  ===========
+Workload cases                      1:1     183 to 215   215 to 247
+Workload cases                      2:1     196 to 254   242 to 300
+Largest footprint, two-unit tiles   1:1     212 to 215   244 to 247
+Largest footprint, two-unit tiles   2:1     254 to 261   300 to 307
+==================================  ======  ===========  ===========
+
+In a sustained stream each block also waits for the blocks ahead of it. In the
+workload cases, away from the fill and the drain, a block takes 405 to 436
+cycles from acceptance to its last beat unscaled and 585 to 688 at 2:1, and up
+to 14 blocks are in flight. That is more than the six command contexts,
+because a context is freed once the address generator has taken its command
+(interface description, section 4.2).
+
+The figures of 32 and 49 cycles per block are those of the workload cases
+(workload_1to1 and workload_2to1). Each holds 48 blocks at random 8-aligned
+positions with motion vectors within 12 samples, on a reference of 192 x 128
+samples unscaled and of 384 x 256 at 2:1, and needs on average 11.2 tiles and
+23.2 read beats a block unscaled and 20.5 tiles and 40.1 read beats at 2:1.
 
 The 48 cycles are those of a memory at 943 ps. At the grade's 833 ps the
 same memory returns its first beat after 55 cycles. The workload run with
 that latency gives 33 cycles per block unscaled and 50 at 2:1 (``make
-bench-latency``, run 2026-12-21 release 2.0), within both targets, so the
-grade hides the longer latency in cycles without a change of the design.
+bench-latency``, run 2026-12-21 release 2.0).
+
+The testbench rounds its figure up. The table gives the unrounded quotient
+for the workload cases and for other streams at both latencies (run
+2026-12-22 streams). The other positions are those of the case generator at
+six other seeds on the workload cases' pictures. The largest footprints are
+3 x 5 tiles unscaled and 4 x 7 at 2:1, at random positions on the workload
+cases' pictures (one- and two-unit tiles) or on pictures of two-unit tiles
+only, in three streams of each kind.
+
+==================================  ======  ==============  ==============
+Stream                              Ratio   48 cycles       55 cycles
+==================================  ======  ==============  ==============
+Workload cases                      1:1     31.1            32.4
+Workload cases                      2:1     48.4            49.7
+Other positions                     1:1     30.6 to 31.2    31.8 to 32.7
+Other positions                     2:1     47.1 to 50.5    48.5 to 51.6
+Largest footprints                  1:1     35.0 to 35.3    36.4 to 36.5
+Largest footprints                  2:1     63.5 to 63.6    64.5 to 64.6
+Largest, two-unit tiles only        1:1     35.3 to 35.7    37.1 to 37.2
+Largest, two-unit tiles only        2:1     63.8 to 64.0    64.8 to 65.0
+==================================  ======  ==============  ==============
+
+At 2:1 a block needs on average 37.2 to 44.6 read beats in the streams at
+other positions, about 55 in those of the largest footprints and about 64
+with two-unit tiles only. The targets of 36 and 64 cycles per block hold for
+the workload's mix of footprints and tiles at both latencies, so the grade
+hides the longer latency in cycles for that mix without a change of the
+design. Streams of the largest footprints stay within the targets at 48
+cycles and exceed them at 55.
 
 7. Size
 =======
