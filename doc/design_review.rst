@@ -32,7 +32,7 @@ covers it.
    * - DR-2
      - serious
      - With cmd_ready high during rst_cfg_n, a command copies base 0, width 0 and ratio 0.
-     - cmd_ready is low while either reset is asserted and while CTRL.ENABLE is clear.
+     - cmd_ready goes low at the first clk_core edge that samples rst_cfg_n low, so a command accepted at that edge takes the registers as they stood before the reset. It stays low while rst_core_n is asserted and while CTRL.ENABLE is clear.
      - resets (cmd_valid held across rst_cfg_n, a command in the first cycle after it)
    * - DR-3
      - serious

@@ -266,8 +266,9 @@ computed and returned like the others, and the predictor drops them.
 4.2 Acceptance
 --------------
 
-cmd_ready is high when neither reset is asserted, CTRL.ENABLE is set and a
-command context is free. Six contexts are held, and no buffer stands ahead of
+cmd_ready is high when CTRL.ENABLE is set, a command context is free and
+neither reset has been sampled low (section 9 gives the edge at which each
+reset takes it low). Six contexts are held, and no buffer stands ahead of
 them, so a command offered while cmd_ready is low is neither held nor copied
 before the edge that accepts it. A context is freed once the address generator
 has taken its command, so up to 16 blocks can be in flight between acceptance
