@@ -114,7 +114,11 @@ the figures against release 1.2 are recorded in the run record "Run
 ===================
 
 The trial shows that a later change of function can be made on the final
-layout in metal alone, with the spare cell groups that the layout holds.
+layout in metal alone, with the spare cell groups that the layout holds. It
+ran on layout S4 at tag v2.2 (commit 3d86c4f), whose Makefile includes
+eco/trial.mk. The current Makefile does not include it, so the trial's
+make include, scripts and sign-off configuration stay in the tree outside
+the build and CI, and run from a clone at that tag. There,
 ``make metal-trial`` reads the final layout named by TRIAL_BASE
 (build/flow/final by default) and writes the patched layout, its
 parasitics and GDS to build/flow/trial. The patch changes no function.
