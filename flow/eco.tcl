@@ -36,6 +36,9 @@ proc figures {} {
         [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
 }
 
+# scan_en is held scan_en_pin_range ps earlier (flow settings).
+set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$scan_en_pin_range}] [get_ports scan_en]
+
 set before [figures]
 lassign $before setup hold lag slews caps fanouts
 set channel [open $stage_out/reports/eco.rpt w]

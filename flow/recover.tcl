@@ -144,7 +144,10 @@ proc enable_tree {} {
     return $tree
 }
 
+# scan_en is held scan_en_pin_range ps earlier in every repair, as in the
+# eco stage (flow settings).
 proc margin_constraints {} {
+    set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::scan_en_pin_range}] [get_ports scan_en]
     set_clock_uncertainty -setup [expr {28 + $::macro_input_margin}] [get_pins {*u_macro/rclk *u_macro/wclk}]
     set_timing_derate -late -cell_delay $::macro_late_derate [get_lib_cells */$::macro_master]
     dict for {extra names} $::reserve_final {

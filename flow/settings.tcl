@@ -218,6 +218,13 @@ set recover_size_guard  10
 # that the extracted wires did not need.
 set crossing_pin_range 2.0
 
+# scan_en's min input delay counts from the register nearest clk_core's mean
+# arrival. The clock pin transition range moves that register early and
+# clk_cfg's registers late, up to 12.2 ps apart at FF in the shift mode
+# (clock pin timing), so the eco and recovery stages hold scan_en
+# scan_en_pin_range ps earlier and the hold repair covers the range.
+set scan_en_pin_range 13.0
+
 # ECO reserve: the recovery keeps reserve_setup ps of setup at SS on paths
 # that end at the control registers, or the slack that such a path had
 # before the stage where that is less (specification, section 8.7). The
