@@ -15,18 +15,18 @@ tukuche_rfu,timed_endpoints,61926
 tukuche_rfu,wire_length_um,469451
 tukuche_rfu_1200,bench_cycles_per_block_1to1,32
 tukuche_rfu_1200,bench_cycles_per_block_2to1,49
-tukuche_rfu_1200,cell_area_um2,11392.5
+tukuche_rfu_1200,cell_area_um2,11431.9
 tukuche_rfu_1200,core_area_um2,27629.1
 tukuche_rfu_1200,die_area_um2,29115.1
 tukuche_rfu_1200,excepted_endpoints,0
-tukuche_rfu_1200,exceptions,2
-tukuche_rfu_1200,hold_slack_ns,0.001937
+tukuche_rfu_1200,exceptions,1
+tukuche_rfu_1200,hold_slack_ns,0.002293
 tukuche_rfu_1200,period_ns,0.833
-tukuche_rfu_1200,power_mw,61.1113
-tukuche_rfu_1200,setup_slack_ns,0.005119
-tukuche_rfu_1200,synth_cells,61611
-tukuche_rfu_1200,timed_endpoints,62110
-tukuche_rfu_1200,wire_length_um,510962
+tukuche_rfu_1200,power_mw,62.101
+tukuche_rfu_1200,setup_slack_ns,0.005361
+tukuche_rfu_1200,synth_cells,61086
+tukuche_rfu_1200,timed_endpoints,77085
+tukuche_rfu_1200,wire_length_um,495947
 tukuche_rfu_eco,bench_cycles_per_block_1to1,32
 tukuche_rfu_eco,bench_cycles_per_block_2to1,49
 tukuche_rfu_eco,cell_area_um2,11088.8
