@@ -393,3 +393,30 @@ are ideal and wires are estimated from placement.
      - not run
      - not measured
      - streams.rst
+   * - 2026-12-22 layout T
+     - GDS; make signoff PASS, clock pin timing failed on 3 end points
+     - +5.0 (layout tool)
+     - 0
+     - +1.2 (layout tool); -0.7 at the clock pin range's end (shift, FF)
+     - 0
+     - 0
+     - 11,547.5 with taps and spares
+     - release_2_3.rst
+   * - 2026-12-22 layout T2
+     - GDS, signed off as release 2.3
+     - +5.1 (layout tool)
+     - 0
+     - +1.2 (layout tool)
+     - 0
+     - 0
+     - 11,547.9 with taps and spares
+     - release_2_3.rst
+   * - 2026-12-22 release 2.3
+     - layout T2, make signoff PASS with every own check
+     - +5.4 (sign-off)
+     - 0
+     - +2.3 (sign-off, with the hold margin)
+     - 0
+     - 0
+     - 11,431.9 cells with spares
+     - release_2_3.rst
