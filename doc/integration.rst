@@ -12,16 +12,19 @@ Tukuche-RFU integration notes
 Tukuche-RFU is delivered as a hard block for the decoder's top level, one
 instance for each inter-prediction pipe. It is flat on ASAP7, 208.98 x
 139.32 um, with its pins on the north and west edges, and is timed at
-1.2 GHz (833 ps) at SS (0.63 V, 100 C). It is delivered as release 2.2,
-release 2.1's part with 68 groups of spare cells designed into its layout
-for the decoder's metal-only ECOs (section 13), in the same outline with
-the same pins, straps, abstract LEF and pin list. Release 1.3 remains the
-1.06 GHz (943 ps) part, built from tag v1.3 with its own views. Sections
-10, 11 and 12 give what the decoder changes between 1.3 and 2.0, 2.0 and
-2.1, and 2.1 and 2.2. The figures below are from release 2.2, whose layout
-is run 2026-12-21 layout S4, signed off with the hold margin of section 3.4
-and the macro setup margins of the specification, section 5.1.6, with
-69,045 placed cells, 1,088 of them spares (runs/release_2_2.rst).
+1.2 GHz (833 ps) at SS (0.63 V, 100 C). It is delivered as release 2.3,
+which is release 2.2's part with two faults mended. The alternative
+half-sample filter row is taken only in a direction whose ratio is exactly
+16,384, and scan_en is timed in the shift mode. The block keeps its 68
+groups of spare cells for the decoder's metal-only ECOs (section 13), its
+outline, pins and straps, and its abstract LEF and pin list. Release 1.3
+remains the 1.06 GHz (943 ps) part, built from tag v1.3 with its own views.
+Sections 10, 11, 12 and 14 give what the decoder changes between 1.3 and
+2.0, 2.0 and 2.1, 2.1 and 2.2, and 2.2 and 2.3. The figures below are from
+release 2.3, whose layout is run 2026-12-22 layout T2, signed off in run
+2026-12-22 release 2.3 with the hold margin of section 3.4 and the macro
+setup margins of the specification, section 5.1.6, with 68,507 placed
+cells, 1,088 of them spares.
 
 2. Views
 ========
@@ -37,7 +40,8 @@ inputs. The setup and hold tables of the inputs carry the 5% derates of the
 constraints. The clock-to-output tables and the clock tree's delay do not,
 so the parent must apply its own 5% derates to the block's arcs, as it does
 to its own cells. With them, the outputs agree with flat timing within
-0.8 ps. The views are listed below with what each rests on.
+the tolerance of section 2.2. The views are listed below with what each
+rests on.
 
 ==================  ===============================  ==========================================
 View                File                             Written from
@@ -113,11 +117,12 @@ covered by the tolerance, so it is reported.
 The layout tool's timer shortens the early delay of a gate whose inputs are
 driven by one net, as if they switched together, and the sign-off timer
 does not. The models are therefore written with that timer set to time such
-inputs one by one, so that they follow the sign-off timer. On layout S4 the
-check passes (make handoff of release 2.2). Every port figure lies within
-0.68 ps of flat timing (hold of scan_out[5] at SS), the input
-capacitances agree exactly, and the LEF and the Liberty reads pass. The release 1.0 models, written without that
-setting, were up to 18.3 ps pessimistic in hold on twelve clk_cfg inputs.
+inputs one by one, so that they follow the sign-off timer. On layout T2 the
+check passes (make handoff of release 2.3). Every port figure lies within
+1.10 ps of flat timing (setup of s_axil_araddr[5] at SS), the input
+capacitances agree exactly, and the LEF and the Liberty reads pass. The
+release 1.0 models, written without that setting, were up to 18.3 ps
+pessimistic in hold on twelve clk_cfg inputs.
 
 3. Clocks
 =========
@@ -152,32 +157,36 @@ Into the macros' pins (at rclk and wclk)      28 ps     19 ps
 -------------------
 
 The insertion delay of each clock, from its pin to the clock pins of its
-registers, is given below at SS and FF, from scripts/clock_branches.tcl on
-the sign-off's extraction of layout S4 (runs/release_2_2.rst), whose means
-are the sign-off's clock arrivals.
+registers, is given below at SS and FF for layout T2 (run 2026-12-22
+release 2.3). The clk_core rows are from scripts/clock_branches.tcl on the
+sign-off's extraction, whose means are the sign-off's clock arrivals. The
+clk_cfg rows are from ``make clock-report`` on the final layout's own
+extraction, whose means agree with the sign-off's arrivals of 263.1 ps at
+SS and 158.6 ps at FF.
 
 ==========  ======  ==============  ========  ========  ========
 Clock       Corner  Sinks           Min ps    Mean ps   Max ps
 ==========  ======  ==============  ========  ========  ========
-clk_core    SS      11,979 flops    235.1     244.2     253.3
-clk_core    SS      10 macros, rd   206.4     228.9     257.6
-clk_core    SS      10 macros, wr   160.4     216.6     248.7
-clk_cfg     SS      2,629 flops     279.0     281.1     285.0
-clk_core    FF      11,979 flops    140.8     148.6     157.9
-clk_cfg     FF      2,629 flops     165.4     167.9     170.6
+clk_core    SS      11,980 flops    239.8     244.3     251.7
+clk_core    SS      10 macros, rd   222.7     239.5     262.0
+clk_core    SS      10 macros, wr   168.4     218.5     257.3
+clk_cfg     SS      2,628 flops     259.8     263.1     266.9
+clk_core    FF      11,980 flops    144.2     150.0     157.7
+clk_cfg     FF      2,628 flops     155.0     158.6     161.3
 ==========  ======  ==============  ========  ========  ========
 
 The flops include the 68 spare flip-flops. The tree is built for the
 registers alone, and each macro port's clock joins it at the lowest net
 that the registers driving that port share, through one buffer, the
 shortest chain that the setup margins allow (specification, section 5.1.5).
-The read ports therefore clock from 39 ps ahead of the registers that drive
-them to 12 ps after, and the write ports from 88 ps ahead to 1 ps after,
-and every path into and out of the macros keeps the setup margins of the
-specification, section 5.1.6. clk_cfg arrives 36.9 ps after clk_core at SS
-and 19.3 ps at FF, against the aim of 24 ps at SS (section 3.1). The clock
-network of layout S4 holds 1,150 tree buffers, 20 chain buffers and 5
-clk_cfg root delays, 1,175 cells against 1,165 on layout M (release 2.1).
+The read ports therefore clock from 21.8 ps ahead of the registers that
+drive them to 17.5 ps after, and the write ports from 76.5 ps ahead to
+12.6 ps after, and every path into and out of the macros keeps the setup
+margins of the specification, section 5.1.6. clk_cfg arrives 18.8 ps after
+clk_core at SS and 8.6 ps at FF, against the aim of 24 ps at SS (section
+3.1). The clock network of layout T2 holds 1,388 tree buffers, 20 chain
+buffers and 4 clk_cfg root delays, 1,412 cells against 1,175 on layout S4
+(release 2.2).
 
 The port budgets of the constraints count from the clock at a register near
 the mean arrival, not from the clock pin. The Liberty views count their arcs
@@ -205,12 +214,14 @@ clk_cfg     FF      4.4 ps     46 ps
 
 The block meets setup at SS and hold at SS and FF, in both modes, at every
 pairing of the two ends (``make clock-pin-timing`` on the final layout of
-run 2026-12-21 layout S4, in make signoff of release 2.2). The crossings
+run 2026-12-22 layout T2, in make signoff of release 2.3). The crossings
 between the two clocks move most with the transitions. Their hold is
-thinnest with clk_core at the high end and clk_cfg at the low end, +4.1 ps
+thinnest with clk_core at the low end and clk_cfg at the high end, +4.9 ps
 at FF, on top of the 20 ps skew allowance of section 3.1 and the 6 ps
-margin of section 3.4. The thinnest hold of any class is +1.9 ps at FF, at
-a scan input, in every pairing.
+margin of section 3.4. The thinnest hold of any class is +2.3 ps at FF, at
+a macro pin, and the thinnest at a flip-flop is +2.5 ps, at a scan input,
+in every pairing. The range was derived again on layout T2
+(``make clock-pin-range``) with the same result.
 
 3.4 Hold margin
 ---------------
@@ -331,45 +342,49 @@ VDD    10.196 + 21.6 k um       1.6       10      2.151 to 137.876
 6.2 Workload power
 ------------------
 
-The workload power of the block was 61.11 mW in the sign-off of layout S4,
-measured at the typical corner with the activity of the testbench's
-workload run at 833 ps. It divides as below.
+The workload power of the block was 62.10 mW in the sign-off of layout T2
+(run 2026-12-22 release 2.3), measured at the typical corner with the
+activity of the testbench's workload run at 833 ps. It divides as below.
 
 =======================================================  ==========
 Part                                                     Power
 =======================================================  ==========
 Ten macros, their Liberty power plus 2.27 mW each         39.92 mW
 assumed
-Standard cells                                            21.19 mW
-Total                                                     61.11 mW
+Standard cells                                            22.18 mW
+Total                                                     62.10 mW
 =======================================================  ==========
 
-The standard cells' power divides by component as below, for release 2.1
-(layout M) and release 2.2 (layout S4), from ``make power-breakdown`` on
-the sign-off's power run of each layout (runs 2026-12-21 release 2.1 and
-release 2.2). The clock tree holds its buffers, the macro clock chains and
-the clk_cfg root delays, and the clock gates are the ICG cells. Registers
-are the scan flip-flops, and other logic is every other cell. The spares
-are in the register and logic rows and draw 0.10 mW, nearly all in the
-spare flip-flops' clock pins.
+The standard cells' power divides by component as below, for release 2.2
+(layout S4) and release 2.3 (layout T2), from ``make power-breakdown`` on
+the sign-off's power run of each layout (runs 2026-12-21 release 2.2 and
+2026-12-22 release 2.3). The clock tree holds its buffers, the macro clock
+chains and the clk_cfg root delays, and the clock gates are the ICG cells.
+Registers are the scan flip-flops, and other logic is every other cell.
+The spares are in the register and logic rows and draw 0.10 mW, nearly all
+in the spare flip-flops' clock pins.
 
 =====================  ========  =========  ========  =========
-Component              2.1       2.1        2.2       2.2
+Component              2.2       2.2        2.3       2.3
                        cells     power      cells     power
 =====================  ========  =========  ========  =========
-Clock tree             1,165     5.12 mW    1,175     4.53 mW
-Clock gates            367       0.43 mW    367       0.46 mW
-Registers              14,540    8.76 mW    14,608    8.87 mW
-Hold cells             1,665     0.19 mW    1,134     0.11 mW
-Other logic            50,324    7.19 mW    51,761    7.23 mW
-Standard cells         68,061    21.69 mW   69,045    21.19 mW
+Clock tree             1,175     4.53 mW    1,412     5.48 mW
+Clock gates            367       0.46 mW    367       0.43 mW
+Registers              14,608    8.87 mW    14,608    8.86 mW
+Hold cells             1,134     0.11 mW    1,170     0.10 mW
+Other logic            51,761    7.23 mW    50,950    7.30 mW
+Standard cells         69,045    21.19 mW   68,507    22.18 mW
 =====================  ========  =========  ========  =========
+
+Release 2.3 draws 0.99 mW more than release 2.2. Of that, 0.95 mW is in
+the clock tree, whose 1,388 buffers are 238 more than release 2.2's 1,150.
+Why the tree grew has not been traced.
 
 The macros' share rests on their typical-only model and on the 2.27 mW that
 the grade's sign-off assumes for each, the 2 mW of the specification scaled
 with frequency, so these figures are estimates. The energy per block, the
-workload power times the period times the cycles per block, is 1.63 nJ
-unscaled and 2.49 nJ at 2:1, against 1.64 and 2.52 nJ for release 2.1.
+workload power times the period times the cycles per block, is 1.66 nJ
+unscaled and 2.53 nJ at 2:1, against 1.63 and 2.49 nJ for release 2.2.
 
 6.3 IR drop
 -----------
@@ -381,21 +396,25 @@ modelled flip-chip bump sites. They are 16 um pads on every second M9 strap of
 each rail, in four rows 34.2 um apart about the die's middle (y = 18.36,
 52.56, 86.76 and 120.96 um), with alternate rows shifted by one strap. Each
 pad feeds its strap at five points 3.5 um apart. The points stand in
-signoff/tukuche_rfu.power.toml. The drops and the share left to the parent
-are given below.
+signoff/tukuche_rfu.power.toml. The drops of release 2.2 and release 2.3,
+each from the sign-off of its layout (runs 2026-12-21 release 2.2 and
+2026-12-22 release 2.3), and the share that release 2.3 leaves to the
+parent are given below.
 
-=====  ================================  ========  ======================
-Rail   Block, sign-off of layout S4      Limit     Left to the parent
-=====  ================================  ========  ======================
-VDD    2.14% (15.0 mV)                   3%        0.86%
-VSS    1.77% (12.4 mV)                   3%        1.23%
-=====  ================================  ========  ======================
+=====  =================  =================  ========  ======================
+Rail   Block, 2.2         Block, 2.3         Limit     Left to the parent,
+       (layout S4)        (layout T2)                  2.3
+=====  =================  =================  ========  ======================
+VDD    2.14% (15.0 mV)    2.34% (16.4 mV)    3%        0.66%
+VSS    1.77% (12.4 mV)    1.95% (13.7 mV)    3%        1.05%
+=====  =================  =================  ========  ======================
 
-Release 2.1 dropped the same to two decimals, so release 2.2 leaves the
-parent the same share. The sign-off adds 2.27 mW to each macro, the 2 mW of
-the specification scaled with frequency. The worst point of both rails is
-at (78.2, 14.3) um, at the south edge by the macro band. The parent's grid must hold its
-own drop to the M9 straps within these shares at the same feed points.
+Release 2.3 drops 0.20% more on VDD and 0.18% more on VSS than release 2.2,
+so it leaves the parent that much less. The sign-off adds 2.27 mW to each
+macro, the 2 mW of the specification scaled with frequency. The worst point
+of both rails lies at the south edge by the macro band, on layout T2 at
+(78.2, 14.9) um on VDD and (78.2, 14.6) um on VSS. The parent's grid must hold its own drop to the M9 straps
+within the shares of release 2.3 at the same feed points.
 Feeding the straps elsewhere changes the block's drop, which must then be
 measured again. Both drops rest on the macros' typical-only model and 2.27
 mW for each macro, so they are estimates.
@@ -505,48 +524,54 @@ The block has eight scan chains from scan_in[i] to scan_out[i], shifted with
 scan_en at 1 and both clocks at 100 MHz in phase. scan_en must be held at 0
 in functional operation, where scan_out carries the last flip-flop of each
 chain. Chains 0 to 6 hold the clk_core registers, split by height, and chain 7
-the clk_cfg registers, each with the spare flip-flops of its clock (60 on
-clk_core, 8 on clk_cfg). Every stage inverts, because the kit's scan
+the clk_cfg registers, each with the spare flip-flops of its clock (61 on
+clk_core, 7 on clk_cfg). Every stage inverts, because the kit's scan
 flip-flop has an inverted output only, and repair put pairs of inverters on
 some chain nets, so a chain delivers its input true where its inversions
-are even. The chains are given below, from the scan chain list of layout S4
+are even. The chains are given below, from the scan chain list of layout T2
 (handoff/tukuche_rfu_scan_chains.txt), which is traced through the final
 netlist and checked against the chain record of the clock tree stage.
 
 =====  ========  ===========  ============  ======  ===========  ==========
 Chain  Clock     Scan in      Scan out      Length  Inversions   Output
 =====  ========  ===========  ============  ======  ===========  ==========
-0      clk_core  scan_in[0]   scan_out[0]   1,711   1,715        inverted
-1      clk_core  scan_in[1]   scan_out[1]   1,711   1,719        inverted
-2      clk_core  scan_in[2]   scan_out[2]   1,711   1,715        inverted
-3      clk_core  scan_in[3]   scan_out[3]   1,712   1,712        true
-4      clk_core  scan_in[4]   scan_out[4]   1,711   1,717        inverted
-5      clk_core  scan_in[5]   scan_out[5]   1,711   1,715        inverted
-6      clk_core  scan_in[6]   scan_out[6]   1,712   1,712        true
-7      clk_cfg   scan_in[7]   scan_out[7]   2,629   2,629        inverted
+0      clk_core  scan_in[0]   scan_out[0]   1,711   1,711        inverted
+1      clk_core  scan_in[1]   scan_out[1]   1,711   1,711        inverted
+2      clk_core  scan_in[2]   scan_out[2]   1,712   1,712        true
+3      clk_core  scan_in[3]   scan_out[3]   1,711   1,711        inverted
+4      clk_core  scan_in[4]   scan_out[4]   1,712   1,712        true
+5      clk_core  scan_in[5]   scan_out[5]   1,711   1,711        inverted
+6      clk_core  scan_in[6]   scan_out[6]   1,712   1,714        true
+7      clk_cfg   scan_in[7]   scan_out[7]   2,628   2,628        true
 =====  ========  ===========  ============  ======  ===========  ==========
 
-The scan shift simulation of the project's checks on layout S4 shifted
+The scan shift simulation of the project's checks on layout T2 shifted
 every chain of the final netlist with these lengths and parities and no
 mismatch.
 
-scan_en reaches the flip-flops through a buffer tree built with at most 64
-loads a net. The shift mode's constraints give every port a budget of 4 ns
-of the 10 ns period.
+scan_en reaches the flip-flops and the clock gates' test enables through a
+buffer tree built with at most 64 loads a net. The shift mode's constraints
+time scan_en like every other input, with a budget of 4 ns of the 10 ns
+period, and set no case analysis on it. The functional mode's constraints
+hold it at 0. The sign-off of layout T2 times scan_en's paths into 14,975
+end points in the shift mode, and they keep +5,513.5 ps of setup at SS
+and +14.6 ps of hold at FF (+34.1 ps at SS). The parent's timing of the
+shift mode must time scan_en in the same way.
 
 9. Limits of the sign-off
 =========================
 
-The sign-off of layout S4 passed, but some of its checks rest on samples,
-simulation or assumed figures, as listed below.
+The sign-off of layout T2 (run 2026-12-22 release 2.3) passed, but some of
+its checks rest on samples, simulation or assumed figures, as listed below.
 
 * DRC: the deck checked 59 of the die's 294 windows. The others were not
   checked.
 * Equivalence: the sign-off command proved the final netlist's 163
-  outputs, the next states of its 14,616 registers (the spare flip-flops
-  among them) and its 1,440 macro inputs equal to the synthesized netlist, with scan_en held at 0 and the
-  scan outputs left out. The project's own equivalence run proves the
-  stitched netlist equal to the RTL in full, in CI.
+  outputs, the next states of its 14,617 registers (the spare flip-flops
+  among them) and its 1,440 macro inputs equal to the synthesized netlist,
+  with scan_en held at 0 and the scan outputs left out. The project's own
+  equivalence run proves the stitched netlist equal to the RTL in full, in
+  CI.
 * Mutants: 29 of 30 were caught. The survivor removes the reset term of a
   macro's read clock gate, which changes no port. The testbench's RTL build
   fails on it, but the sign-off command's mutation run sees the ports alone
@@ -557,17 +582,18 @@ simulation or assumed figures, as listed below.
 * Hold: the margins of section 3.4 are derived from the sign-off command's
   notes on flat timing of ASAP7 blocks and from the kit's gate delays, not
   from a flat timing run of this block in a parent, which this project has
-  not made. The thinnest hold check of layout S4 is a scan input
-  (u_addr_gen.job_ymax[10], SI), +1.9 ps over its 6 ps margin at FF, and
-  that of the macros' pins a write data pin (wdata_in[14] of
-  g_slice[1].u_sram_even), +7.7 ps over its 11 ps margin.
+  not made. The thinnest hold check of layout T2 is a macro read address
+  pin (raddr_in[4] of g_slice[0].u_sram_odd), +2.3 ps over its 11 ps
+  margin at FF. The thinnest at a flip-flop is a scan input
+  (u_axi_rd.g_ret[0].entry[0], SI), +2.5 ps over its 6 ps margin at FF in
+  the clock pin timing of section 3.3.
 * Abstract: the Liberty views follow the sign-off timer, which times every
   input of a gate alone. Where one net drives several inputs of a gate, the
   layout tool's timer reads the early delay shorter. On layout E, under
   release 1.3's port budgets, it read hold at s_axil_araddr[4] as +55.7 ps
   at FF against the sign-off timer's +65.9 ps. That reduction is in neither
-  the sign-off nor the models, and it was not measured again on layouts H
-  and M.
+  the sign-off nor the models, and it was not measured again on any later
+  layout.
 * Pin access: the parent run of section 7.4 uses the layout tool's router
   alone, which also reached the pins of the release 1.0 abstract inside
   their obstructions, so the pin clearance rests on the kit's spacing rule
@@ -672,17 +698,19 @@ Chain  Clock     Length, 2.1      Length, 2.2      Output, 2.1 and 2.2
 =====  ========  ===============  ===============  ====================
 
 The figures that change for the parent are the workload power, 61.11
-against 61.61 mW (section 6.2), and the clocks: clk_core's mean insertion
-delay is 244.2 ps at SS against 266.4 ps and clk_cfg's 281.1 against 285.6
-ps (section 3.2), which the Liberty views carry inside their arcs. The IR
-drop and the share left to the parent are release 2.1's (section 6.3).
+against 61.61 mW (section 6.2), and the clocks. Release 2.2's mean
+insertion delay of clk_core is 244.2 ps at SS against 266.4 ps, and that of
+clk_cfg 281.1 against 285.6 ps, which the Liberty views carry inside their
+arcs. Release 2.2's IR drop equals release 2.1's to two decimals, so it
+leaves the parent the same share.
 
 13. Spare cells and the decoder's metal-only ECO
 ================================================
 
 The block holds 68 groups of spare cells on a grid of about 20 um, so
 that every standard cell lies within 15 um of a group (specification,
-section 8.6). Each group has a scan flip-flop, two inverters, two NAND2,
+section 8.6). On layout T2 every standard cell lies within 12.16 um of a
+group. Each group has a scan flip-flop, two inverters, two NAND2,
 two NOR2, an AOI22, an OAI22, an XOR2, an AO22 as a two-input select, a
 BUFx4, two hold delay cells (HB2xp67 and HB4xp67) and its own tie-high and
 tie-low cells, all LVT. The spare list (handoff/tukuche_rfu_spares.txt)
@@ -705,14 +733,69 @@ of setup at SS on paths that end at the control registers (the
 configuration and status registers, the read scheduling state and every
 register with a reset value), which holds a spare gate's own delay and its
 detour of up to 30 um. The datapath keeps 5 ps, so a fix that lands there
-needs its own timing study. The hold delay cells of the groups are the
-reserve for a hold fix.
+needs its own timing study. On layout T2 the paths to the control
+registers keep +23.0 ps and those of the datapath +5.4 ps. The hold delay
+cells of the groups are the reserve for a hold fix.
 
-The base was qualified by a metal-only trial on a copy of its final
-database (runs/metal_trial.rst): an inverter pair from spares in each of
-three units far apart, a NAND2 as an inverter, a delay cell in front of a
-hold-critical end point and a spare flip-flop's data input from an
-existing net, routed on metal alone. It changed the wiring of 18 nets and
-no other, moved no cell, filler or tap, and moved no clock arrival by more
-than 0.08 ps, and one round took under two minutes.
+A metal-only trial ran on a copy of the final database of layout S4,
+release 2.2's base (run 2026-12-21 metal trial). It built an inverter pair
+from spares in each of three units far apart, a NAND2 as an inverter, a
+delay cell in front of a hold-critical end point and a spare flip-flop's
+data input from an existing net, routed on metal alone. On layout S4 it
+changed the wiring of 18 nets and no other, moved no cell, filler or tap,
+and moved no clock arrival by more than 0.08 ps, and one round took under
+two minutes. The trial was not repeated on layout T2.
 
+14. What the decoder changes for release 2.3
+============================================
+
+Release 2.3 takes the place of release 2.2 in the decoder. The clocks, the
+port budgets, the uncertainties, the hold margins and the clock pin
+transition range of sections 3 and 10 are unchanged, and so are the
+registers, the ports, the cycles per block, the outline, the pins and their
+order, the M9 straps with their cut-outs, the abstract LEF and the pin
+list, which equal release 2.2's byte for byte.
+
+The function changes in one rule of the filter coefficients (interface
+description, section 6.3). With hpel_if set, phase 8 takes the alternative
+half-sample row (0, 3, 9, 20, 20, 9, 3, 0) only in a direction whose ratio
+is exactly 16,384, and the regular row (-1, 4, -11, 40, 40, -11, 4, -1) at
+every other ratio up to 20,480. The samples of release 2.3 therefore differ
+from release 2.2's only for blocks with hpel_if set at phase 8 in a
+direction whose ratio is not 16,384 and at most 20,480, which holds every
+upscaling ratio and the downscaling ratios up to 1.25. There release
+2.3 follows ITU-T H.266 clause 8.5.6.3.2, and releases 2.2 and earlier do
+not. Test vectors built from release 2.2's reference model differ from
+release 2.3 for such blocks.
+
+The decoder swaps the netlist, the SPEF, the timing views (Liberty at SS
+and FF), the SDC of both modes, the scan chain list, the spare list and the
+GDS. The SDC of the shift mode no longer holds scan_en by case analysis and
+times it with the 4 ns port budget (section 8). The spare list keeps its 68
+groups, and 7 of them have their flip-flop on clk_cfg against 8 in release
+2.2.
+
+Chains 2, 3, 4 and 7 change their length and their output polarity. A
+shift test built from release 2.2's list unloads those four chains at the
+wrong length and with the wrong polarity. The chains of release 2.3 are
+given below with release 2.2's.
+
+=====  ========  ===============  ===============  ====================
+Chain  Clock     Length, 2.2      Length, 2.3      Output, 2.2 and 2.3
+=====  ========  ===============  ===============  ====================
+0      clk_core  1,711            1,711            inverted, inverted
+1      clk_core  1,711            1,711            inverted, inverted
+2      clk_core  1,711            1,712            inverted, true
+3      clk_core  1,712            1,711            true, inverted
+4      clk_core  1,711            1,712            inverted, true
+5      clk_core  1,711            1,711            inverted, inverted
+6      clk_core  1,712            1,712            true, true
+7      clk_cfg   2,629            2,628            inverted, true
+=====  ========  ===============  ===============  ====================
+
+The figures that change for the parent are the workload power, 62.10
+against 61.11 mW (section 6.2), the clocks and the IR drop. clk_core's mean
+insertion delay is 244.3 ps at SS against 244.2 ps, and clk_cfg's 263.1
+against 281.1 ps (section 3.2), which the Liberty views carry inside their
+arcs. The block drops 2.34% on VDD and 1.95% on VSS against 2.14% and
+1.77%, so the share left to the parent's grid is smaller (section 6.3).

@@ -22,13 +22,16 @@ the arithmetic are given in the interface description, which is part of this
 specification.
 
 The block is flat on ASAP7 and is signed off at 1.2 GHz (833 ps) at the SS
-corner (0.63 V, 100 C) as release 2.2, release 2.1's part rebuilt with spare
-cells for metal-only ECOs (section 8.6). Release 2.1 is the power and area
-recovery of release 2.0, the speed grade of release 1.3's function. Release 1.3 remains the 1.06 GHz (943 ps) part, built from its tag
-(v1.3), with the same outline, pins and M9 straps. The requirements plan about
-50,000 placed standard cells and ten fakeregfile_64x64 macros. At the four
-filter lanes that the throughput needs, the routed block of the grade holds
-67,011 cells, and that of release 1.3 65,638 (section 7).
+corner (0.63 V, 100 C) as release 2.3, release 2.2's part with the
+half-sample rule corrected and scan_en timed in the shift mode. Release 2.2
+is release 2.1's part rebuilt with spare cells for metal-only ECOs (section
+8.6). Release 2.1 is the power and area recovery of release 2.0, the speed
+grade of release 1.3's function. Release 1.3 remains the 1.06 GHz (943 ps)
+part, built from its tag (v1.3), with the same outline, pins and M9 straps.
+The requirements plan about 50,000 placed standard cells and ten
+fakeregfile_64x64 macros. At the four filter lanes that the throughput
+needs, the routed block of the grade holds 67,011 cells, and that of release
+1.3 65,638 (section 7).
 
 The RTL was frozen at commit 239fa03. The outline that the 46% starting
 utilization and the 3:2 rectangle give, 208.98 x 139.32 um (29,115.1 um2), is
@@ -68,6 +71,20 @@ Release 2.2 keeps release 2.1's RTL, frozen at 6dec690, and its function,
 outline, pins, M9 straps, abstract LEF and pin list. Its layout is rebuilt
 from placement with 68 groups of spare cells, 1,088 cells in all, and with
 the ECO reserve of section 8.7.
+
+Release 2.3 changes the RTL in one rule, the choice of phase 8's row with
+hpel_if set. The address generator codes the alternative half-sample set
+only for a direction whose ratio is exactly 16,384, and every other ratio up
+to 20,480 takes the regular row, as ITU-T H.266 clause 8.5.6.3.2 applies
+hpelIfIdx (interface description, section 6.3). The change answers a failing
+test, in which beat 0 of command 70 of case ratios was 0xF3FB where 0x07F6
+was expected. The RTL is frozen for release 2.3 at commit 5722c60. Its
+layout, layout T2, is rebuilt from synthesis with the same flow, except that
+the eco and recovery stages hold scan_en 13 ps earlier (section 5.3). The
+outline, pins, M9 straps, abstract LEF and pin list are release 2.2's.
+Samples differ from release 2.2's only where hpel_if is set and phase 8
+falls in a direction whose ratio is at most 20,480 and not 16,384.
+Registers, ports and cycles per block are unchanged.
 
 
 2. Data flow
@@ -330,11 +347,11 @@ layout of run 2026-12-21 layout M and the parasitics that its sign-off
 extracted, in the sign-off timer with the kit's Liberty. The range came out
 as it did on layout D, release 1.0's, where it was first derived, because
 the lowest edge is clk_cfg's, whose net is the same short wire into one
-BUFx4, and it came out the same again on layout S4, release 2.2's (run
-2026-12-21 release 2.2). Setup at SS and hold at SS and FF at the ends of
+BUFx4, and it came out the same again on layout T2, release 2.3's (run
+2026-12-22 release 2.3). Setup at SS and hold at SS and FF at the ends of
 the range are timed by ``make clock-pin-timing``, which make signoff runs,
-and are given for layout S4 in the run record Release 2.2. The typical corner is not timed
-there.
+and are given for layout T2 in the record of run 2026-12-22 release 2.3,
+where no end point fails. The typical corner is not timed there.
 
 5.1.2 Hold margin
 ~~~~~~~~~~~~~~~~~
@@ -446,25 +463,27 @@ clk_core (section 5.1). The tree is built for the registers alone, with the
 macro clock gates off it, under a skew bound of 10 ps: with 20 ps the
 window buffer's read register, behind one gate in the macro band's
 channels, arrived late and the spread missed its aim (runs/
-spare_layout.rst). The aims and the arrivals of layout S4, release 2.2's,
-with layout M's beside them, are given below (the sign-off's clock figures
-and scripts/clock_branches.tcl on its extraction).
+spare_layout.rst). The aims and the arrivals of layout T2, release 2.3's
+(run 2026-12-22 release 2.3), with those of layouts S4 and M beside them,
+are given below (the sign-off's clock figures and
+scripts/clock_branches.tcl on its extraction).
 
-=====================================  ============  ============  ============
-Quantity                               Aim           Layout S4     Layout M
-=====================================  ============  ============  ============
-clk_core mean arrival at flops, SS     about 265 ps  244.2 ps      266.4 ps
-clk_core flop spread, SS               20 ps         18.2 ps       33.1 ps
-Skew of each tree, builder             10 ps         within 10 ps  within 20 ps
-Port register skew, sign-off           12 ps         9.1 ps        17.7 ps
-clk_cfg after clk_core, SS             24 ps         36.9 ps       19.2 ps
-=====================================  ============  ============  ============
+=====================================  ============  ============  ============  ============
+Quantity                               Aim           Layout T2     Layout S4     Layout M
+=====================================  ============  ============  ============  ============
+clk_core mean arrival at flops, SS     about 265 ps  244.3 ps      244.2 ps      266.4 ps
+clk_core flop spread, SS               20 ps         11.9 ps       18.2 ps       33.1 ps
+Skew of each tree, builder             10 ps         7.5, 4.6 ps   within 10 ps  within 20 ps
+Port register skew, sign-off           12 ps         7.7 ps        9.1 ps        17.7 ps
+clk_cfg after clk_core, SS             24 ps         18.8 ps       36.9 ps       19.2 ps
+=====================================  ============  ============  ============  ============
 
-Layout S4 meets the spread and port skew aims and misses the clk_cfg
-offset. The eco stage changes clk_cfg's root delays only where the lag
-exceeds half a delay buffer's step (13.3 ps), and the recovery moved
-clk_core's mean after it. The crossings keep +4.1 ps of hold at FF at the
-worse end of the clock pin range.
+Layout T2 meets the spread and port skew aims and misses the clk_cfg
+offset by 5.2 ps. The eco stage changes clk_cfg's root delays only where
+the lag is off its aim by more than half a delay buffer's step (13.3 ps).
+The mean arrival at the flops lies about 21 ps under the insertion delay
+aimed at. The crossings keep +4.9 ps of hold at FF at the worse end of the
+clock pin range.
 
 5.1.5 Macro clock
 ~~~~~~~~~~~~~~~~~
@@ -498,9 +517,9 @@ and the read data keeps its setup margin of 57 ps at SS with 10 ps for the
 estimate. A single buffer that still clocks the macro too late for the hold
 of its input pins moves up the tree a net at a time, while the input pins
 keep their setup aim. The derates on the unshared length are counted
-because the slacks are the timer's own. On layout S4 every chain is one
-buffer long, 20 buffers against release 2.1's 97, whose chains grew for as
-long as hold allowed.
+because the slacks are the timer's own. On layout T2 (run 2026-12-22
+release 2.3) every chain is one buffer long, 20 buffers against release
+2.1's 97, whose chains grew for as long as hold allowed.
 
 5.1.6 Macro setup margin
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,8 +552,9 @@ data register's slack is set to 30 ps (``make checks-faulty``).
 
 On release 2.0's layout H (make signoff on a clean clone of tag v2.0, run
 2026-12-21 recovery baseline) the paths into the macro pins kept +104.3 ps
-(wmask_in[0] of g_slice[2].u_sram_odd) and the read data +217.6 ps, so no
-release so far has had a shortfall. The recovery of release 2.1 times the
+(wmask_in[0] of g_slice[2].u_sram_odd) and the read data +217.6 ps, and on
+layout T2 (run 2026-12-22 release 2.3) they keep +54.0 ps and +175.3 ps, so
+no release so far has had a shortfall. The recovery of release 2.1 times the
 macros with both margins in its constraints, 53 ps of setup uncertainty at
 their clock pins and a late derate of 1.362 on their clock-to-output, so
 that it stops before either is spent.
@@ -549,13 +569,21 @@ description, section 9.
 5.3 Modes
 ---------
 
-The block has a functional mode (func, scan_en held at 0) and a scan shift mode
-(shift, both clocks at 100 MHz). The shift mode times scan_en as an input
-with the 4 ns port budget, so its buffer tree into every scan enable and
-clock gate test enable has setup and hold checks, and the chains are timed
-with scan_en at 1 among its paths. The flow's constraints leave scan_en free
-at the functional clock, so that shift paths through gated branches get
-hold repair.
+The block has a functional mode (func) and a scan shift mode (shift, both
+clocks at 100 MHz). The functional mode holds scan_en at 0 by case analysis.
+The shift mode times scan_en as an input with the 4 ns port budget, so its
+buffer tree into every scan enable and clock gate test enable has setup and
+hold checks, and the chains are timed with scan_en at 1 among its paths. On
+layout T2 scan_en's own paths reach 14,975 end points and keep +5,513.5 ps
+of setup at SS and +14.6 ps of hold at FF (run 2026-12-22 release 2.3).
+
+The flow's constraints leave scan_en free at the functional clock, so that
+shift paths through gated branches get hold repair. Its minimum input delay
+counts from the register nearest clk_core's mean arrival. In the shift mode
+at FF the ends of the clock pin transition range (section 5.1.1) move that
+register and clk_cfg's registers up to 12.2 ps apart, so the eco and
+recovery stages set that delay 13 ps earlier (scan_en_pin_range in the
+flow's settings), and their hold repair covers the range.
 
 6. Throughput
 =============
@@ -670,7 +698,9 @@ The grade's synthesis at 833 ps gives 60,768 cells and 14,540 registers
 gated RTL synthesizes to 61,611 cells with the same registers, and layout M
 holds 68,061 cells (sign-off of run 2026-12-21 release 2.1). Release 2.2's
 layout S4 holds 69,045 cells, of which 1,088 are spares (sign-off of run
-2026-12-21 release 2.2).
+2026-12-21 release 2.2). Release 2.3's RTL synthesizes to 61,086 cells, and
+layout T2 holds 68,507 cells, of which 1,088 are spares (sign-off of run
+2026-12-22 release 2.3).
 
 FILTER_LANES = 4 is the smallest setting that meets both throughput targets
 (36 and 64 cycles per block), so it is the one used. Two and three lanes
@@ -788,9 +818,9 @@ Flip-flops and clock buffers are LVT, and SLVT is used only where repair needs
 it, within 28% of the cells. The macros' clock gates split off the register
 tree behind chains of buffers, at the lowest net that the registers driving
 each macro port share (section 5.1.5). Scan has eight chains: the clk_core
-registers, with 60 spare flip-flops, form chains 0 to 6 of 1,711 or 1,712
-flip-flops, split by height, and the 2,621 clk_cfg registers, with 8 spare
-flip-flops, form chain 7 of 2,629. Flip-flops are swapped for scan flip-flops
+registers, with 61 spare flip-flops, form chains 0 to 6 of 1,711 or 1,712
+flip-flops, split by height, and the 2,621 clk_cfg registers, with 7 spare
+flip-flops, form chain 7 of 2,628. Flip-flops are swapped for scan flip-flops
 after the floorplan and stitched by location after global placement. Each
 chain ends on a register with a synchronous reset that is not a
 synchronizer's first stage, so that scan_out holds a known value once the
@@ -853,10 +883,10 @@ groups are made after global placement, ahead of the scan stitching and the
 tree, at free spans beside their grid points, fixed, and the detailed
 placement moves the logic around them.
 
-On layout S4, release 2.2's (run 2026-12-21 release 2.2), the grid gave 68
-groups, 1,088 cells and 101.1 um2, 0.9% of the cell area, with 8 groups on
+On layout T2, release 2.3's (run 2026-12-22 release 2.3), the grid gave 68
+groups, 1,088 cells and 101.1 um2, 0.9% of the cell area, with 7 groups on
 clk_cfg, and the farthest standard cell lies 12.2 um from a group. The spare
-flip-flops lengthen chains 0 to 6 to 1,711 or 1,712 and chain 7 to 2,629
+flip-flops lengthen chains 0 to 6 to 1,711 or 1,712 and chain 7 to 2,628
 (design review DR-36). The spare list hand-off view gives each spare's
 instance, cell, position, clock and tie nets. ``make check-spares`` holds
 the final layout to the spare stage's record: every spare in place with its
