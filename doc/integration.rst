@@ -639,11 +639,15 @@ first beat at 55 cycles the workload run gives 33 cycles per block unscaled
 and 50 at 2:1 (``make bench-latency``, run 2026-12-21 release 2.0), against
 32 and 49 at 48 cycles. Both stay within the targets of 36 and 64 cycles,
 which hold for the workload cases' mix of footprints and tiles, so the
-decoder needs no change to its memory path for streams of that mix. Streams
-in which every block has the largest footprint (3 x 5 tiles unscaled, 4 x 7
-at 2:1) take up to 36.5 and 64.6 cycles per block at 55 cycles, and up to
-37.2 and 65.0 with two-unit tiles only, against up to 35.7 and 64.0 at 48
-cycles (specification, section 6, run 2026-12-22 streams).
+decoder needs no change to its memory path for streams of that mix.
+Streams in which every block has the largest footprint (3 x 5 tiles
+unscaled, 4 x 7 at 2:1) can exceed the 2:1 target at either latency,
+because with two-unit tiles a block needs up to about 65 read beats. The
+measured streams of such blocks took up to 36.5 and 64.6 cycles per block
+at 55 cycles, and up to 37.2 and 65.0 with two-unit tiles only, against up
+to 35.7 and 64.0 at 48 cycles (specification, section 6, run 2026-12-22
+streams). Their positions were 4-aligned, so these figures are those of
+the measured streams and not bounds.
 
 11. What the decoder changes for release 2.1
 ============================================

@@ -665,8 +665,11 @@ other positions, about 55 in those of the largest footprints and about 64
 with two-unit tiles only. The targets of 36 and 64 cycles per block hold for
 the workload's mix of footprints and tiles at both latencies, so the grade
 hides the longer latency in cycles for that mix without a change of the
-design. Streams of the largest footprints stay within the targets at 48
-cycles and exceed them at 55.
+design. Streams of the largest footprints can exceed the 2:1 target at
+either latency, because with two-unit tiles a block needs up to about 65
+read beats. Their figures above are those of the measured streams at
+4-aligned positions, whose header rows cross a 16-byte boundary less often
+than at other positions or header bases, so they are not bounds.
 
 7. Size
 =======

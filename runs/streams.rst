@@ -117,8 +117,11 @@ Largest, two-unit, seeds 1 to 3     2:1     63.80 to 64.00  64.80 to 65.03  63.7
 
 The workload cases average 11.2 tiles a block unscaled and 20.5 at 2:1, and
 the other positions 10.6 to 11.6 and 19.4 to 22.3. The targets of 36 and 64
-cycles per block hold for the workload's mix at both latencies. Streams of
-the largest footprints stay within them at 48 cycles and exceed them at 55.
+cycles per block hold for the workload's mix at both latencies. The
+measured streams of the largest footprints stay within them at 48 cycles
+and exceed them at 55. Their positions are 4-aligned, so their header rows
+cross a 16-byte boundary less often than at other positions or header
+bases, and the figures are not bounds.
 
 5. Not checked
 ==============
