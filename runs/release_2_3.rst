@@ -207,3 +207,45 @@ on layout S4.
 
 No attempt on these was made for this release, whose scope was the two
 faults.
+
+6. Runs of the release
+======================
+
+The release is tagged v2.3 on commit 5a31712, which holds the layout's
+RTL, constraints, flow, views and figures. The commits after it on main
+change documents and run records alone. Two clean clones of that commit
+were made beside the project, with their build folders empty, and ran side
+by side at six and four sign-off jobs.
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` on the first clone
+built the whole layout and the views and ran the sign-off command, the
+mutants of the register gates' lines and every own check in one go, in
+2,367 s. It ended in SIGNOFF PASS (29 checks passed), every own check
+passed, and the figures that it wrote left runs/signoff.csv unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS tukuche_rfu_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   gating mutants: 84, caught 66, listed survivors 18, unexpected 0
+   CHECK clock_pin_failing_endpoints 0 0 PASS
+   CHECK hold_margin_shortfalls 0 0 PASS
+   CHECK setup_margin_shortfalls 0 0 PASS
+
+On the second clone, ``make final`` and ``make handoff`` built the layout
+and the views, and ``signoff run signoff/tukuche_rfu_1200.toml --release
+-j 4`` then ended in SIGNOFF PASS with the record check passed, in 2,609 s
+in all (excerpt).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  gatesim      24 of 24 items passed, 1964 s
+   PASS  drc          3 of 3 items passed, 2020 s
+   PASS  mutants      2 of 2 items passed, 2170 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tukuche_rfu_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff run signoff/tukuche_rfu_1200.toml --only lock`` on a clone at
+v2.2 passed (3 of 3 items), so release 2.2 still builds from its tag
+against the current lock.
